@@ -1,0 +1,375 @@
+.. ======================================================================
+.. interface.rst    Ports, registers and behaviour at the boundary
+.. ======================================================================
+
+=========================================
+Echinus-DCU Interface Specification
+=========================================
+
+Echinus-DCU corrects the field position of every shot of a vector-scan
+e-beam writer and attaches a settle time to it. This document gives what
+is seen at its ports and registers, with every number needed to verify
+the block from outside. Arithmetic is two's complement unless a value is
+called unsigned. ``>>>`` is an arithmetic shift right (floor division by a
+power of two), ``sat_n(v)`` clamps ``v`` to the signed ``n``-bit range and
+``usat_n(v)`` clamps it to ``0 .. 2^n-1``.
+
+1 Ports
+=======
+
+The block has the ports below. Every output is driven from a register.
+
+.. table:: Ports
+
+   ======================= ===== ======= ========= ============================================
+   Port                    Dir   Width   Clock     Function
+   ======================= ===== ======= ========= ============================================
+   ``core_clk``            in    1       ..        Core clock, 120 MHz
+   ``core_rst_n``          in    1       async     Core reset, active low
+   ``shot_in_valid``       in    1       core_clk  Input shot valid
+   ``shot_in_ready``       out   1       core_clk  Input shot accepted when high with valid
+   ``shot_in_data``        in    64      core_clk  Input shot word (section 2.1)
+   ``shot_out_valid``      out   1       core_clk  Corrected shot valid
+   ``shot_out_ready``      in    1       core_clk  Corrected shot taken when high with valid
+   ``shot_out_data``       out   64      core_clk  Corrected shot word (section 2.2)
+   ``hclk``                in    1       ..        Fabric clock, 60 MHz, asynchronous to core_clk
+   ``hresetn``             in    1       hclk      Fabric reset, active low, released on hclk
+   ``ahb_hsel``            in    1       hclk      AHB-Lite slave select
+   ``ahb_haddr``           in    14      hclk      Byte address
+   ``ahb_htrans``          in    2       hclk      Transfer type
+   ``ahb_hwrite``          in    1       hclk      Write when high
+   ``ahb_hsize``           in    3       hclk      Transfer size
+   ``ahb_hburst``          in    3       hclk      Burst type, not used
+   ``ahb_hprot``           in    4       hclk      Protection, not used
+   ``ahb_hwdata``          in    32      hclk      Write data
+   ``ahb_hready``          in    1       hclk      Bus ready
+   ``ahb_hreadyout``       out   1       hclk      Slave ready
+   ``ahb_hresp``           out   1       hclk      Slave response, 1 is ERROR
+   ``ahb_hrdata``          out   32      hclk      Read data
+   ``test_mode``           in    1       static    Test mode, bypasses the reset synchronizers
+   ``scan_en``             in    1       both      Scan shift enable
+   ``scan_in``             in    8       both      Scan chain inputs
+   ``scan_out``            out   8       both      Scan chain outputs
+   ======================= ===== ======= ========= ============================================
+
+In functional operation ``test_mode`` and ``scan_en`` are 0. The scan
+ports carry nothing in functional mode, and ``scan_out`` is 0 in the RTL
+until the chains are stitched.
+
+2 Shot stream
+=============
+
+2.1 Input word
+--------------
+
+The input word holds the fields below.
+
+.. table:: Input shot word
+
+   ======== ======= ============================================================
+   Bits     Field   Meaning
+   ======== ======= ============================================================
+   19:0     X       Field X position, signed DAC code, 0 is the field centre
+   39:20    Y       Field Y position, signed DAC code
+   51:40    DWELL   Dwell time, unsigned ticks of the deflection time base
+   52       FIRST   First shot of a field
+   53       CAL     Calibration shot
+   63:54    ..      Reserved, ignored
+   ======== ======= ============================================================
+
+2.2 Output word
+---------------
+
+The output word holds the fields below. Shots leave in the order in which
+they were accepted, and every accepted shot leaves exactly once.
+
+.. table:: Output shot word
+
+   ======== ======= ============================================================
+   Bits     Field   Meaning
+   ======== ======= ============================================================
+   19:0     X       Corrected X position (section 3.3)
+   39:20    Y       Corrected Y position
+   51:40    DWELL   Dwell time, passed unchanged
+   63:52    SETTLE  Settle time, unsigned ticks (section 3.5)
+   ======== ======= ============================================================
+
+2.3 Handshake and rate
+----------------------
+
+A transfer takes place at a rising edge of ``core_clk`` at which valid and
+ready are both high. ``shot_in_ready`` is low while the core is in reset,
+while ``CTRL.RUN`` is 0 and while the input queue is full. With
+``shot_out_ready`` held low, the block accepts at least 1,024 shots before
+``shot_in_ready`` falls, and no shot is lost or repeated after that.
+``shot_out_valid`` stays high until its word is taken, and the word does not
+change while it waits.
+
+A shot is called a field start when FIRST is 1 or when it is the first
+shot accepted after ``CTRL.RUN`` changed from 0 to 1.
+
+Number the rising edges of ``core_clk``. Let ``A(n)`` be the edge at which
+shot ``n`` is accepted. The shot enters the lag loop at edge
+
+    ``E(n) = max(A(n) + 15, E(n-1) + 4)``
+
+unless the output side holds more than 500 shots, in which case the entry
+waits for room. The output side holds the shots that have entered the loop
+and have not been taken at ``shot_out``. When the output side is empty, the
+shot is offered at ``shot_out_valid`` from edge ``E(n) + 9`` on, so a shot
+into an empty block with ``shot_out_ready`` high is taken at edge
+``A(n) + 24``. The block therefore sustains one shot every four core cycles
+(30 Mshot/s at 120 MHz) with any number of lag sections.
+
+3 Correction
+============
+
+Each shot is corrected in four steps: a polynomial distortion correction,
+a residual interpolated from a stored grid, the lag prediction and the
+settle lookup. The first two give the output position; the last two give
+the settle time.
+
+3.1 Distortion polynomial
+-------------------------
+
+The normalized coordinates are ``a = X >>> 2`` and ``b = Y >>> 2`` (signed
+18 bits, 1.0 is 2^17). The monomials are formed in this order, each product
+being shifted before it is used in the next:
+
+    ``m1 = a``, ``m2 = b``,
+    ``m3 = sat_18((a*a) >>> 17)``, ``m4 = sat_18((a*b) >>> 17)``,
+    ``m5 = sat_18((b*b) >>> 17)``, ``m6 = sat_18((m3*a) >>> 17)``,
+    ``m7 = sat_18((m3*b) >>> 17)``, ``m8 = sat_18((m4*b) >>> 17)``,
+    ``m9 = sat_18((m5*b) >>> 17)``.
+
+With the signed 16-bit coefficients ``cx0 .. cx9`` and ``cy0 .. cy9``:
+
+    ``DX = cx0 + ((cx1*m1 + cx2*m2 + ... + cx9*m9) >>> 17)``
+
+and ``DY`` alike with the Y coefficients. ``DX`` and ``DY`` always fit in
+20 bits and are not saturated.
+
+3.2 Residual grid
+-----------------
+
+The residual grid has 32 x 32 nodes spaced 2^15 codes apart, starting at
+the field's lower corner (code -2^19). For the X axis, ``p = X + 2^19``
+(unsigned 20 bits), ``i = p[19:15]`` and ``fx = p[14:0]``. If ``i`` is 31,
+it becomes 30 and ``fx`` becomes 32,767, so the last 1/32 of the axis uses
+the last cell. ``j`` and ``fy`` come from Y in the same way.
+
+Each node ``(i, j)`` holds a 32-bit word of each map, with the X residual
+in bits 15:0 and the Y residual in bits 31:16, both signed. With
+
+    ``lerp(p, q, f) = p + (((q - p) * f) >>> 15)``
+
+the X residual of the shot is
+
+    ``RX = lerp(lerp(x(i,j), x(i+1,j), fx), lerp(x(i,j+1), x(i+1,j+1), fx), fy)``
+
+where ``x(i, j)`` is bits 15:0 of node ``(i, j)`` of the active map. ``RY``
+uses bits 31:16 in the same formula. Both are signed 16-bit values.
+
+3.3 Output position
+-------------------
+
+The output position is ``sat_20(X + DX + RX)`` and ``sat_20(Y + DY + RY)``.
+A calibration shot (CAL = 1) leaves with X and Y unchanged.
+
+The jump of shot ``n`` is its output position less the output position of
+the shot before it, per axis (signed 21 bits). At a field start the
+previous position is taken as 0.
+
+3.4 Lag prediction
+------------------
+
+Each axis has ``LAG_SECTIONS`` first-order sections (3 in this build,
+section 6.5). Section ``s`` of an axis has a signed 16-bit gain ``g``, a
+table of 32 unsigned 16-bit decay factors ``d[0..31]`` (32,768 is 1.0,
+so the table can hold exactly one), a signed 16-bit state ``S`` and an
+unsigned 16-bit error bound ``B``.
+
+The elapsed time before shot ``n`` is ``T = DWELL + SETTLE`` of shot
+``n-1`` (13 bits). The decay index is ``k = min(T >>> CTRL.SHIFT, 31)``.
+For each section, with ``d = d[k]`` and ``J`` the axis's jump:
+
+    ``G    = sat_16((J * g) >>> 15)``
+    ``S'   = sat_16(((S * d) >>> 15) + G)``
+    ``Bin  = U ? usat_16(B + |S|) : B``
+    ``B'   = usat_16((Bin * d) >>> 15)``
+
+``U`` is 1 for an underrun shot (section 3.6). At a field start, ``S`` and
+``B`` are taken as 0 before the update. The axis lag is
+``L = sat_16(sum of S')`` and its magnitude for the settle metric is
+``M = usat_16(|L| + sum of B')``. ``S'`` and ``B'`` are kept for the next
+shot. Calibration shots update the sections like other shots.
+
+The error bound holds how far the true state can lie from ``S`` after the
+deflection system has been idle for an unknown time. While the stream runs
+without a gap, it decays with the state.
+
+3.5 Settle time
+---------------
+
+The settle metric is ``Q = max(|JX|, |JY|) + max(MX, MY)`` (unsigned, up
+to 22 bits). The settle table has 32 entries, each with an unsigned 20-bit
+threshold ``H[e]`` and a 12-bit settle time ``W[e]``. Entry ``e`` below 31
+matches when ``Q <= H[e]``, and entry 31 always matches. The settle time is
+``W`` of the lowest matching entry. An unsorted or all-zero table therefore
+still gives one defined result.
+
+3.6 Underrun
+------------
+
+The decay table assumes that the DAC runs the shots of a field back to
+back. Shot ``n`` that is not a field start is an underrun shot when it
+enters the loop more than four edges after shot ``n-1``
+(``E(n) - E(n-1) > 4``) and fewer than three shots are waiting at the
+output side, that is, fewer than three earlier shots have not been taken
+at ``shot_out`` by edge ``E(n) - 1``. ``UNDERRUN`` counts these shots.
+
+The DAC must take at least four core cycles for every shot, as the rule
+assumes.
+
+4 Registers
+===========
+
+4.1 Access
+----------
+
+The host port is an AHB-Lite slave. Only 32-bit transfers
+(``ahb_hsize`` = 2) to word-aligned addresses are supported. A transfer
+takes place when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high
+at a rising edge of ``hclk``. IDLE and BUSY transfers get a zero-wait OKAY.
+Every transfer to a core-domain address is performed one at a time through
+the clock-domain bridge, with wait states until it is done. An ERROR
+response takes the two cycles that AHB-Lite requires, and the transfer has
+no effect. A transfer gets ERROR when:
+
+- ``ahb_hsize`` is not 2 or ``ahb_haddr[1:0]`` is not 0,
+- the address is not in the map below, or belongs to a lag section at or
+  above ``LAG_SECTIONS``,
+- it writes ``STATUS``,
+- the core domain is in reset when the transfer starts, or enters reset
+  before the transfer's acknowledge has reached the fabric side
+  (section 5).
+
+4.2 Map
+-------
+
+The address map is given below. Reads of unused bits return 0.
+
+.. table:: Register map
+
+   ============== ========== ==== ======================================================
+   Address        Name       Type Contents
+   ============== ========== ==== ======================================================
+   0x0000-0x1FFF  GRID       RW   Residual node ``(i, j)`` of map ``m`` at
+                                  ``4 * (1024*m + 32*j + i)``
+   0x2000         CTRL       RW   0: RUN, 1: MAP_SEL, 6:4: SHIFT; reset 0
+   0x2004         STATUS     RO   0: ACTIVE_MAP, 1: MAP_PENDING, 2: IDLE
+   0x2008         UNDERRUN   RW   15:0 underrun count, saturating; any write clears it
+   0x2010         HOST       RW   0: CORE_RESET_SEEN (write 1 to clear), 1: CORE_IN_RESET
+   0x2100+4k      COEF_X     RW   ``cx_k``, k = 0..9, bits 15:0, read sign-extended
+   0x2140+4k      COEF_Y     RW   ``cy_k``, k = 0..9, bits 15:0, read sign-extended
+   0x2200+4e      SETTLE     RW   Entry e = 0..31: 19:0 threshold ``H``, 31:20 time ``W``
+   0x2300+4q      GAIN       RW   q = 4*axis + s: gain of section s, bits 15:0, read sign-extended
+   0x2400+128q+4k DECAY      RW   q = 4*axis + s: ``d[k]``, k = 0..31, bits 15:0
+   ============== ========== ==== ======================================================
+
+Axis 0 is X and axis 1 is Y. Every core-domain register clears on a core
+reset. ``STATUS.IDLE`` is 1 when no shot is inside the block. ``MAP_PENDING``
+is 1 while ``MAP_SEL`` differs from ``ACTIVE_MAP``. ``HOST`` lies in the
+fabric domain and is answered without the bridge, also while the core is in
+reset. ``CORE_RESET_SEEN`` is set while the core domain is in reset and
+clears on a fabric reset or a write of 1.
+
+4.3 Residual maps
+-----------------
+
+Each of the two maps is loaded through GRID. ``ACTIVE_MAP`` takes the value
+of ``MAP_SEL`` at the next field-start shot that reaches the residual
+interpolator, and that shot and the rest of its field use the new map. The
+usual sequence is to load the map that is not active, write ``MAP_SEL``,
+and wait for ``MAP_PENDING`` to fall. The grid words are not cleared by any
+reset, and their contents are undefined after a core reset, since a reset
+that arrives during a memory access can disturb the memory. The host must
+reload the map that it will use before setting RUN after a core reset.
+
+5 Resets
+========
+
+The two domains are reset apart. Each reset is asserted asynchronously.
+
+.. table:: Resets
+
+   ============== ===================== =========================================
+   Reset          Minimum length        Release
+   ============== ===================== =========================================
+   ``core_rst_n`` 6 hclk periods        Asynchronous, synchronized inside
+   ``hresetn``    16 hclk periods       Synchronous to ``hclk``, as AHB requires
+   ============== ===================== =========================================
+
+A core reset clears the pipeline, both queues and every core register.
+Shots inside the block are lost, ``shot_out_valid`` falls and
+``shot_in_ready`` stays low until the host sets RUN again. The fabric
+domain keeps running: ``CORE_RESET_SEEN`` is set, a transfer that is
+waiting for the core gets ERROR, and transfers to core addresses get ERROR
+until the core's reset has ended on the fabric side. A transfer whose
+acknowledge reached the fabric side before the reset completes normally,
+and a read returns the data that was read.
+
+A fabric reset ends any AHB transfer and clears ``HOST`` and
+``ahb_hreadyout`` goes high. The core keeps running and keeps its
+registers. An access that had reached the core before the fabric reset may
+still be performed. After the reset, the first new access waits until the
+previous handshake with the core is complete. The minimum lengths cover a
+synchronizer on the far side, the longest core access and the handshake's
+return, so a transfer in the first cycle after either reset ends gets the
+response given above.
+
+``hresetn`` must be released synchronously to ``hclk`` because the AHB
+slave is reset directly by it: a transfer in the first cycle after the
+release is then seen and performed.
+
+6 Requests that meet
+====================
+
+6.1 Host access to a residual bank during traffic
+--------------------------------------------------
+
+The four nodes of a shot lie in four different banks, and the interpolator
+reads each bank once per shot. A host access to a bank waits while the
+interpolator reads that bank in the same cycle, so it is delayed by at most
+one core cycle, and both complete. A write to the active map during
+traffic reaches either before or after a given shot's read of that node,
+and the order is free. A write to the other map never affects a shot.
+
+6.2 Map switch and queued shots
+-------------------------------
+
+Shots take the active map when they pass the interpolator, not when they
+are accepted. After a write of ``MAP_SEL``, shots already in the queue that
+belong to the running field keep the old map. The first field-start shot
+that reaches the interpolator after the write, whether it was queued before
+or after it, switches the map.
+
+6.3 Writes to tables in use
+---------------------------
+
+A coefficient, settle, gain or decay write takes effect at one core cycle.
+A shot in the pipeline at that time may use the old or the new value of
+each entry, and the order is free. To change tables without mixing, the
+host clears RUN, waits for ``STATUS.IDLE`` and then writes.
+
+6.4 AHB transfers and resets
+----------------------------
+
+The outcome of a transfer against a reset of either domain is given in
+section 5.
+
+6.5 Build parameter
+-------------------
+
+``LAG_SECTIONS`` sets the sections per axis, from 2 to 4. This build uses
+3. The register map keeps room for four.
