@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# synth.tcl    gatesyn script for echinus_dcu at the slow corner
+# ----------------------------------------------------------------------
+
+set top  echinus_dcu
+set out  $::env(SYNTH_DIR)
+set kit  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# ======================================================================
+# Libraries
+# ======================================================================
+
+# The cells come first, since the first library sets the units.
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Wires from the technology, in place of the library's wire load model
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# The kit update bans the delay cells and the smallest buffer and
+# inverter, so the frozen netlist is built without them. The design has
+# no latch or three-state net, scan flops come from the swap after the
+# floorplan, and the layout platform bars sg13g2_dfrbp_2.
+set_dont_use {
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+    sg13g2_buf_1 sg13g2_inv_1
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold
+    sg13g2_sdf*
+    sg13g2_dfrbp_2
+}
+
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# ======================================================================
+# Design
+# ======================================================================
+
+set_thread_count $::env(THREADS)
+
+# Registers keep their names and are not joined, so that equivalence and
+# the sign-off checks pair them with the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top -parameter LAG_SECTIONS=$::env(LAG_SECTIONS) {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Clock gates placed by the RTL wrapper stay, the always enabled ones too.
+set_dont_touch [get_cells -hierarchical *.u_icg]
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+synthesize -stages $out/stages
+
+report_results
+report_design_area
+report_checks -path_count 5
+
+write_netlist $out/$top.v

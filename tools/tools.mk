@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------
+# tools.mk    Synthesis, layout, simulation and equivalence commands
+# ----------------------------------------------------------------------
+
+TOOLS_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT         ?= $(abspath $(TOOLS_DIR)/..)
+BUILD        ?= $(ROOT)/build
+TOP          ?= echinus_dcu
+THREADS      ?= 4
+LAG_SECTIONS ?= 3
+
+design_json   = $(shell python3 -c "import json; d = json.load(open('$(ROOT)/design.json')); print($(1))")
+RTL_FILES    := $(addprefix $(ROOT)/,$(call design_json,' '.join(d['files'])))
+BENCH_TOP    := $(call design_json,d['bench']['top'])
+BENCH_FILES  := $(addprefix $(ROOT)/,$(call design_json,' '.join(d['bench']['files'])))
+BENCH_ARGS   := $(call design_json,' '.join(d['bench']['plusargs']))
+
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR   ?= /tmp
+
+# ======================================================================
+# Synthesis: gatesyn
+# ======================================================================
+
+SYNTH         ?= gatesyn
+SYNTH_SCRIPT  := $(TOOLS_DIR)/synth.tcl
+SYNTH_DIR     ?= $(BUILD)/synth
+SYNTH_SDC_SRC ?= $(ROOT)/constraints/dcu_func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC     := $(SYNTH_DIR)/$(TOP).sdc
+SYNTH_STAGES  := $(SYNTH_DIR)/stages
+SYNTH_LOG     := $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC_SRC) $(ROOT)/design.json
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_STAGES)
+	cd $(ROOT) && \
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC_SRC) RTL_FILES="$(RTL_FILES)" \
+	LAG_SECTIONS=$(LAG_SECTIONS) THREADS=$(THREADS) \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_LOG) 2>&1 || { tail -40 $(SYNTH_LOG); exit 1; }
+	grep -E 'FLOW-040|^cells|^area|^worst slack' $(SYNTH_LOG)
+
+$(SYNTH_SDC): $(SYNTH_SDC_SRC)
+	mkdir -p $(SYNTH_DIR)
+	cp $< $@
+
+# ======================================================================
+# Layout: OpenROAD-flow-scripts with laypnr as its OpenROAD
+# ======================================================================
+
+LAYPNR        ?= $(shell command -v laypnr)
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_CONFIG   ?= $(ROOT)/flow/config.mk
+FLOW_WORK     ?= $(BUILD)/flow
+FLOW_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
+
+# The netlist and SDC are placed in the results by the rules below, and
+# -o keeps the flow from running its own synthesis again on every call.
+FLOW = $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_NICKNAME=$(TOP) FLOW_VARIANT=base \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+# make flow-floorplan, flow-place, flow-cts, flow-route, flow-finish ...
+flow-%: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW) $*
+
+# ======================================================================
+# Simulation: Poppy
+# ======================================================================
+
+SIM      ?= poppy
+SIM_SEED ?= 1
+SIM_ARGS ?= $(BENCH_ARGS)
+
+# Kit models of the cells and macros that the RTL instantiates
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS  ?= \
+	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: sim
+sim:
+	cd $(ROOT) && $(SIM) sim $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) \
+		--top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
+
+# ======================================================================
+# Equivalence: eqcheck
+# ======================================================================
+
+EQUIV_NETLIST  ?= $(SYNTH_NETLIST)
+EQUIV_STAGES   ?= $(SYNTH_STAGES)
+EQUIV_DIR      ?= $(SYNTH_DIR)/equiv
+EQUIV_SCAN     ?= 0
+EQUIV_BUDGET_S ?= 3600
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_STAGES=$(EQUIV_STAGES) \
+	EQUIV_SCAN=$(EQUIV_SCAN) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) RTL_FILES="$(RTL_FILES)" \
+	TOP=$(TOP) LAG_SECTIONS=$(LAG_SECTIONS) THREADS=$(THREADS) \
+	bash $(TOOLS_DIR)/equiv.sh
