@@ -99,9 +99,13 @@ they were accepted, and every accepted shot leaves exactly once.
 
 A transfer takes place at a rising edge of ``core_clk`` at which valid and
 ready are both high. ``shot_in_ready`` is low while the core is in reset,
-while ``CTRL.RUN`` is 0 and while the input queue is full. With
-``shot_out_ready`` held low, the block accepts at least 1,024 shots before
-``shot_in_ready`` falls, and no shot is lost or repeated after that.
+while ``CTRL.RUN`` is 0 (it follows RUN one edge late) and while the input
+queue is full. With ``shot_out_ready`` held low, the block holds exactly
+1,024 shots, 512 on each side. Offered at one shot every four cycles or
+slower, ``shot_in_ready`` first falls after the 1,024th shot. Offered back
+to back, it first falls after 682 shots, because the input queue fills
+faster than it issues, and then rises and falls until 1,024 are held. No
+shot is lost or repeated.
 ``shot_out_valid`` stays high until its word is taken, and the word does not
 change while it waits.
 
@@ -113,13 +117,15 @@ shot ``n`` is accepted. The shot enters the lag loop at edge
 
     ``E(n) = max(A(n) + 15, E(n-1) + 4)``
 
-unless the output side holds more than 500 shots, in which case the entry
-waits for room. The output side holds the shots that have entered the loop
+and it also waits until fewer than 512 earlier shots remain untaken at
+``shot_out`` by edge ``E(n) - 12``. The output side holds the shots that have entered the loop
 and have not been taken at ``shot_out``. When the output side is empty, the
 shot is offered at ``shot_out_valid`` from edge ``E(n) + 9`` on, so a shot
 into an empty block with ``shot_out_ready`` high is taken at edge
 ``A(n) + 24``. The block therefore sustains one shot every four core cycles
-(30 Mshot/s at 120 MHz) with any number of lag sections.
+(30 Mshot/s at 120 MHz) with any number of lag sections. After a stall
+the output register can offer a shot every two cycles until the output
+queue has caught up.
 
 3 Correction
 ============
@@ -190,7 +196,8 @@ so the table can hold exactly one), a signed 16-bit state ``S`` and an
 unsigned 16-bit error bound ``B``.
 
 The elapsed time before shot ``n`` is ``T = DWELL + SETTLE`` of shot
-``n-1`` (13 bits). The decay index is ``k = min(T >>> CTRL.SHIFT, 31)``.
+``n-1`` (13 bits). A field start has no previous shot and needs none,
+because its sections start from 0. The decay index is ``k = min(T >>> CTRL.SHIFT, 31)``.
 For each section, with ``d = d[k]`` and ``J`` the axis's jump:
 
     ``G    = sat_16((J * g) >>> 15)``
@@ -212,7 +219,7 @@ without a gap, it decays with the state.
 ---------------
 
 The settle metric is ``Q = max(|JX|, |JY|) + max(MX, MY)`` (unsigned, up
-to 22 bits). The settle table has 32 entries, each with an unsigned 20-bit
+to 21 bits). The settle table has 32 entries, each with an unsigned 20-bit
 threshold ``H[e]`` and a 12-bit settle time ``W[e]``. Entry ``e`` below 31
 matches when ``Q <= H[e]``, and entry 31 always matches. The settle time is
 ``W`` of the lowest matching entry. An unsorted or all-zero table therefore
@@ -268,7 +275,7 @@ The address map is given below. Reads of unused bits return 0.
                                   ``4 * (1024*m + 32*j + i)``
    0x2000         CTRL       RW   0: RUN, 1: MAP_SEL, 6:4: SHIFT; reset 0
    0x2004         STATUS     RO   0: ACTIVE_MAP, 1: MAP_PENDING, 2: IDLE
-   0x2008         UNDERRUN   RW   15:0 underrun count, saturating; any write clears it
+   0x2008         UNDERRUN   RW   15:0 underrun count, saturating; any write clears it (1)
    0x2010         HOST       RW   0: CORE_RESET_SEEN (write 1 to clear), 1: CORE_IN_RESET
    0x2100+4k      COEF_X     RW   ``cx_k``, k = 0..9, bits 15:0, read sign-extended
    0x2140+4k      COEF_Y     RW   ``cy_k``, k = 0..9, bits 15:0, read sign-extended
@@ -276,6 +283,9 @@ The address map is given below. Reads of unused bits return 0.
    0x2300+4q      GAIN       RW   q = 4*axis + s: gain of section s, bits 15:0, read sign-extended
    0x2400+128q+4k DECAY      RW   q = 4*axis + s: ``d[k]``, k = 0..31, bits 15:0
    ============== ========== ==== ======================================================
+
+(1) A write in the same core cycle as an underrun leaves the count at 1.
+A write of 1 to ``CORE_RESET_SEEN`` while the core is in reset leaves it set.
 
 Axis 0 is X and axis 1 is Y. Every core-domain register clears on a core
 reset. ``STATUS.IDLE`` is 1 when no shot is inside the block. ``MAP_PENDING``
@@ -315,7 +325,12 @@ Shots inside the block are lost, ``shot_out_valid`` falls and
 ``shot_in_ready`` stays low until the host sets RUN again. The fabric
 domain keeps running: ``CORE_RESET_SEEN`` is set, a transfer that is
 waiting for the core gets ERROR, and transfers to core addresses get ERROR
-until the core's reset has ended on the fabric side. A transfer whose
+until the core's reset has ended on the fabric side. A transfer to a core
+address whose address phase ends at the fourth rising edge of ``hclk``
+after ``core_rst_n`` rises, or earlier, gets ERROR. One whose address phase
+ends at the sixth edge or later is performed. At the fifth edge either
+outcome is allowed. ``CORE_IN_RESET`` reads 1 from at most three ``hclk``
+edges after ``core_rst_n`` falls until four or five edges after it rises. A transfer whose
 acknowledge reached the fabric side before the reset completes normally,
 and a read returns the data that was read.
 
@@ -330,7 +345,8 @@ response given above.
 
 ``hresetn`` must be released synchronously to ``hclk`` because the AHB
 slave is reset directly by it: a transfer in the first cycle after the
-release is then seen and performed.
+release is then seen and performed. ``hclk`` must run while ``hresetn`` is
+low, and ``core_clk`` while ``core_rst_n`` is low.
 
 6 Requests that meet
 ====================
@@ -357,7 +373,8 @@ or after it, switches the map.
 6.3 Writes to tables in use
 ---------------------------
 
-A coefficient, settle, gain or decay write takes effect at one core cycle.
+A coefficient, settle, gain, decay or ``CTRL.SHIFT`` write takes effect at
+one core cycle.
 A shot in the pipeline at that time may use the old or the new value of
 each entry, and the order is free. To change tables without mixing, the
 host clears RUN, waits for ``STATUS.IDLE`` and then writes.

@@ -1,0 +1,295 @@
+.. ======================================================================
+.. specification.rst    Echinus-DCU design specification
+.. ======================================================================
+
+=====================================
+Echinus-DCU Design Specification
+=====================================
+
+Echinus-DCU is the deflection correction unit of an e-beam direct-write
+controller. It takes shots from the pattern data path, corrects each
+shot's field position for static distortion and for a measured residual
+map, predicts the dynamic lag of the deflection system, derives a settle
+time, and passes the corrected shot to the deflection DAC interface. It is
+one flat hardened block on IHP SG13G2 with eight SRAM macros. The ports,
+number formats and registers are given in the Interface Specification,
+which this document does not repeat.
+
+1 Operation
+===========
+
+1.1 Data flow
+-------------
+
+A shot is accepted on the 64-bit input stream, registered, and written to
+the input queue. The queue issues one shot every four core cycles at most.
+The distortion evaluator and the residual interpolator work on the shot in
+parallel, and their results are added to the position in the lag unit. The
+lag unit forms the jump from the previous output position, multiplies it by
+each section's gain, and runs the lag loop, which ends with the settle
+lookup. The corrected word is written to the output queue and offered on
+the output stream.
+
+1.2 Units
+---------
+
+The units and their modules are listed below.
+
+.. table:: Units
+
+   ====================== ======================================================
+   Module                 Function
+   ====================== ======================================================
+   ``echinus_dcu``        Top: input and output registers, issue, counters
+   ``dcu_shot_queue``     512 x 64 FIFO on two 2P 512x32 SRAMs, with idle gating
+   ``dcu_distortion``     Bivariate cubic per axis, 20 coefficients
+   ``dcu_residual``       Grid cell, four bank reads, bilinear interpolation
+   ``dcu_lag``            Correction sum, jump, gain, lag loop
+   ``dcu_lag_section``    One first-order section with its decay table
+   ``dcu_settle``         Settle table and compare
+   ``dcu_ahb_slave``      AHB-Lite protocol, decode, fabric-side register
+   ``dcu_host_bridge``    Four-phase handshake across the two clocks
+   ``dcu_regfile``        Core-side register access, control and status
+   ``dcu_sram_2p_512x32`` Wrapper of the two-port macro
+   ``dcu_sram_1p_512x32`` Wrapper of the single-port macro
+   ``dcu_clock_gate``     Wrapper of the integrated clock gate
+   ``dcu_sync``           Two-flop synchronizer
+   ``dcu_reset_sync``     Reset synchronizer with test bypass
+   ====================== ======================================================
+
+1.3 Pipeline and latency
+------------------------
+
+The whole pipeline has an initiation interval of four core cycles. The lag
+loop is its only recurrence, because the decay of the next shot depends on
+this shot's settle time. Outside the loop, a multiplier may serve up to four
+products of one shot. The latency of a shot that enters empty queues is
+given below.
+
+.. table:: Latency from acceptance to the output handshake
+
+   ============================================ ============
+   Stage                                        Core cycles
+   ============================================ ============
+   Input register and input queue               4
+   Distortion and residual, in parallel         9
+   Correction sum and jump                      1
+   Gain multiply                                1
+   Lag loop and settle compare                  4
+   Output queue and output register             5
+   Total                                        24
+   ============================================ ============
+
+The limit is 28 cycles, so 4 cycles remain.
+
+1.4 Lag loop
+------------
+
+The loop takes four cycles per shot.
+
+.. table:: Lag loop
+
+   ======= ===============================================================
+   Cycle   Work
+   ======= ===============================================================
+   1       Elapsed index, decay-table read, bound input ``Bin``
+   2       ``S * d`` and ``Bin * d`` in each section (16 x 16)
+   3       Gained jump added, saturation, sums per axis
+   4       Magnitudes, settle compare, elapsed time for the next shot
+   ======= ===============================================================
+
+The jump length is subtracted from the 31 thresholds before the loop, so
+cycle 4 holds only the compare of the larger magnitude against those
+differences, the priority select and the next elapsed time.
+
+2 Memories
+==========
+
+The block holds eight kit macros. The A and B ports of each two-port macro
+run on ``core_clk``, with A writing and B reading. The BIST inputs are tied
+inactive, ``A_DLY`` and ``B_DLY`` are tied high, and the bit masks are tied
+high because every write is a whole word.
+
+.. table:: Macros
+
+   ================================== ================================ ================ ===========================
+   Instance                           Macro                            Size (um)        Use
+   ================================== ================================ ================ ===========================
+   ``u_in_queue/u_ram_lo``, ``_hi``   RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  Input queue
+   ``u_out_queue/u_ram_lo``, ``_hi``  RM_IHPSG13_2P_512x32_c2_bm_bist  685.49 x 219.77  Output queue
+   ``u_residual/u_bank0`` .. ``3``    RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  Residual banks
+   ================================== ================================ ================ ===========================
+
+2.1 Read margin
+---------------
+
+At the slow corner the clock-to-output of the two-port macro is 6.56 to
+6.70 ns and that of the single-port macro 6.38 to 6.52 ns. The read path is
+worked out below for the worst macro at zero clock skew.
+
+.. table:: Read path at the slow corner
+
+   ================================== ==========
+   Item                               ns
+   ================================== ==========
+   Period                             8.333
+   Clock-to-output, 6.70 with 5%      -7.035
+   Setup uncertainty                  -0.250
+   Scan flop setup                    -0.400
+   Margin at zero skew                0.648
+   Margin with the macro 0.7 ns early 1.348
+   ================================== ==========
+
+Every ``DOUT`` bit is therefore captured by a flop placed at its pin, with
+no logic in front of it.
+
+2.2 Hold into the macros
+------------------------
+
+The macros' input hold times reach 0.95 to 1.00 ns on ``DIN`` and ``BM``
+and 0.80 to 0.90 ns on ``ADDR`` at the slow corner. A launching flop's
+clock-to-output is about 0.4 ns, so every input would miss hold by about
+0.6 ns at zero skew. Delay cells are not used, because the kit update bans
+them. The clock pins of the macros are instead reached at least 0.7 ns
+before the flops around them, which leaves about 0.1 ns of hold margin and
+raises the read margin to 1.35 ns. The input paths into the macros keep
+several nanoseconds of setup slack at that skew.
+
+2.3 Residual banks
+------------------
+
+The grid has 32 x 32 nodes. Node ``(i, j)`` lies in bank ``{j[0], i[0]}``
+at address ``{map, j[4:1], i[4:1]}``, so the four nodes of a cell fall in
+four different banks and each bank is read once per shot. Each bank holds
+256 words of each of the two maps.
+
+3 Clocks, resets and test
+=========================
+
+3.1 Clocks
+----------
+
+``core_clk`` runs at 120 MHz and ``hclk`` at 60 MHz, asynchronous to each
+other. The only crossing is the host bridge. Its held address, write data,
+direction and read data are stable while a synchronized request or
+acknowledge is in flight, and each handshake signal passes a two-flop
+synchronizer. The timing constraints bound every path of the crossing by
+one period of the receiving clock.
+
+The core clock's insertion delay, clock gates included, must be at most
+2.7 ns to every sink, because the pattern path and the DAC interface are
+balanced to that figure. The tree is a buffered trunk from the west pin to
+the core's centre, a two-level H-tree to four quadrant taps and a built tree
+below the taps. The SRAM clock pins take an earlier branch.
+
+.. table:: Insertion delay budget at the slow corner
+
+   ================================ =========
+   Part                             ns
+   ================================ =========
+   Trunk, west pin to centre        0.60
+   H-tree to quadrant taps          0.70
+   Below the taps, with a gate      0.95
+   Total with the 5% derate         2.25
+   Limit                            2.70
+   ================================ =========
+
+3.2 Resets
+----------
+
+Each domain has an asynchronously asserted reset. ``core_rst_n`` is
+released through a two-flop synchronizer. ``hresetn`` is released
+synchronously to ``hclk`` by the system, as AHB requires, and resets the
+AHB slave and the fabric side of the bridge directly, so a transfer in the
+first cycle after the release is seen.
+
+The minimum lengths follow from the handshake. A core reset must be seen by
+the fabric side through its synchronizer, which takes up to three ``hclk``
+periods, and the fabric side then answers the waiting transfer with ERROR.
+Six periods leave margin for the synchronizer's metastability and the
+response. A fabric reset drops the request while the core may be in the
+middle of an access. The core sees the drop within three core cycles,
+completes its access in at most ten core cycles (bank wait, memory read,
+capture and data collection), raises the acknowledge, sees the request low
+and drops the acknowledge within three more core cycles, and the drop
+reaches the fabric side within three ``hclk`` periods. That is 16 core
+cycles and 3 ``hclk`` periods, 183 ns in all, against the 16 ``hclk``
+periods (267 ns) required.
+
+3.3 Test
+--------
+
+Full scan uses eight chains, swapped and stitched after synthesis by
+location. Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the
+``hclk`` flops, so no chain crosses a clock. No chain ends on a
+synchronizer's first stage. In the shift mode both clocks run at 25 MHz,
+``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses the reset
+synchronizer.
+
+Every register group with an enable is clocked through an integrated clock
+gate (sg13g2_slgcp_1) whose test enable is ``scan_en``. A queue's clock runs
+while a write, a memory read, the capture cycle after a read or an output
+handshake is due, and stops only when the queue is empty with every stage
+settled.
+
+4 Timing budgets
+================
+
+The budgets at the ports are listed below. They count from the mean clock
+arrival at the registers.
+
+.. table:: Port budgets in the functional mode
+
+   ======================== ======== ========== =========================================
+   Ports                    Clock    Delay (ns) Reason
+   ======================== ======== ========== =========================================
+   ``shot_in_valid``, data  core     3.3 in     The pattern path is adjacent
+   ``shot_in_ready``        core     3.3 out    The same neighbour, the same distance
+   ``shot_out_valid``, data core     4.2 out    The DAC interface is farther away
+   ``shot_out_ready``       core     4.2 in     The same neighbour, the same distance
+   ``ahb_*``                hclk     7.5 each   Fabric budget
+   ``hresetn``              hclk     7.5 in     Released by the fabric on ``hclk``
+   ======================== ======== ========== =========================================
+
+Setup uncertainty is 3% of each period (0.25 ns on ``core_clk``, 0.5 ns on
+``hclk``, 1.2 ns in the shift mode) and hold uncertainty is 50 ps. Cell and
+net delays carry a 5% derate early and late.
+
+5 Floorplan
+===========
+
+The outline is a rectangle of 1.4:1 with the long side west to east.
+Utilization is the area of the synthesized cells and macros over the core
+area and starts at 54%. The macros follow the data flow: the input queue
+pair along the north edge at its west end in R0, the output queue pair along
+the south edge at its east end in MX, and the four residual banks as a 2 x 2
+cluster at the core's centre, the upper pair in R0 and the lower pair in MX,
+so that all four pin rows face one west to east channel of about 200 um.
+Only the capture flops, the flops that drive the banks and their tie cells
+sit in that channel. The interpolation multiplies sit east of the cluster.
+Every macro has a 40 um halo, and the channels between macros carry soft
+placement blockages.
+
+Shots enter at the west, are queued along the north-west, corrected in the
+west and centre, pass through the lag and settle logic in the east, and
+leave through the output queue along the south-east. The AHB slave, the
+bridge and the register file sit in the south-west under the host pins.
+
+6 Power
+=======
+
+Metal1 carries the standard-cell rails. Metal5 carries horizontal straps,
+dense over the macros to cross their Metal4 supply pins and at a coarser
+pitch elsewhere. TopMetal1 carries vertical straps, which are the block's
+supply pins. TopMetal2 is left to the chip. Signals use Metal2 to Metal5.
+The static IR drop must stay within 3% on VDD and on VSS.
+
+7 Kit update
+============
+
+The kit update bans sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1,
+sg13g2_dlygate4sd3_1, sg13g2_buf_1 and sg13g2_inv_1, and raises the
+capacitance per unit length of Metal2 to Metal5 by 10%. The frozen design
+uses none of the banned cells, so the update leaves only a timing repair
+under the new RC, done as a script on the frozen routed database that
+keeps at least 95% of the instances where they were.
