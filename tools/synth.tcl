@@ -48,6 +48,11 @@ set_design_rules -same_polarity
 read_rtl -top $top -parameter LAG_SECTIONS=$::env(LAG_SECTIONS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis spends spare time on area. Half a nanosecond more setup
+# uncertainty on the core clock keeps that much for the wires, the scan
+# muxes and the clock skew that placement adds.
+set_clock_uncertainty -setup 0.75 [get_clocks core_clk]
+
 # Clock gates placed by the RTL wrapper stay, the always enabled ones too.
 set_dont_touch [get_cells -hierarchical *.u_icg]
 

@@ -7,7 +7,7 @@ ROOT         ?= $(abspath $(TOOLS_DIR)/..)
 BUILD        ?= $(ROOT)/build
 TOP          ?= echinus_dcu
 THREADS      ?= 4
-LAG_SECTIONS ?= 3
+LAG_SECTIONS ?= 2
 
 design_json   = $(shell python3 -c "import json; d = json.load(open('$(ROOT)/design.json')); print($(1))")
 RTL_FILES    := $(addprefix $(ROOT)/,$(call design_json,' '.join(d['files'])))
@@ -52,6 +52,8 @@ $(SYNTH_SDC): $(SYNTH_SDC_SRC)
 # ======================================================================
 
 LAYPNR        ?= $(shell command -v laypnr)
+# The same executable for the project's own scripts on layout databases
+LAYOUT_TOOL   ?= $(LAYPNR)
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_CONFIG   ?= $(ROOT)/flow/config.mk
 FLOW_WORK     ?= $(BUILD)/flow
