@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------
+# Makefile    Build, check and sign-off targets of Echinus-DCU
+# ----------------------------------------------------------------------
+
+ROOT  := $(abspath .)
+BUILD := $(ROOT)/build
+
+include tools/tools.mk
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+PLACED_DEF   := $(FLOW_RESULTS)/3_3_place_gp.def
+PLACED_ODB   := $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACED_V     := $(BUILD)/placed/$(TOP).v
+
+# The sign-off command checks the bench once it passes; mutants join
+# the CI groups from then on.
+CI_GROUPS ?= lock,design,bench,mutants
+
+.PHONY: all ci model-test bench place placed-netlist equiv-placed early \
+        floorplan-check signoff signoff-run clean
+
+all: place
+
+# ======================================================================
+# Reference model
+# ======================================================================
+
+model-test:
+	python3 -m pytest -q model/test_model.py
+	python3 model/gen_cases.py --lag-sections $(LAG_SECTIONS) --check
+
+# ======================================================================
+# Bench on the RTL, through the sign-off command
+# ======================================================================
+
+bench:
+	$(SIGNOFF) run signoff/dcu.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/ci
+
+# ======================================================================
+# Layout through global placement
+# ======================================================================
+
+place: flow-3_3_place_gp
+
+$(PLACED_V): $(PLACED_ODB)
+	mkdir -p $(@D)
+	NETLIST_DB=$(PLACED_ODB) NETLIST_OUT=$@ $(LAYOUT_TOOL) -exit -no_splash -no_init \
+		scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { cat $(@D)/write_netlist.log; exit 1; }
+
+placed-netlist: $(PLACED_V)
+
+# Equivalence of the scan-stitched placed netlist with the RTL
+equiv-placed: $(PLACED_V)
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_V) EQUIV_SCAN=1 EQUIV_DIR=$(BUILD)/placed/equiv
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run signoff/dcu.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+floorplan-check: $(PLACED_DEF)
+	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=$(FLOW_CONFIG) $(LAYOUT_TOOL) -exit -no_splash -no_init \
+		scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
+		status=$$?; tail -20 $(BUILD)/check_floorplan.log; exit $$status
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+ci: model-test bench place equiv-placed early floorplan-check
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+signoff-run:
+	$(SIGNOFF) run signoff/dcu.toml -j $(SIGNOFF_JOBS)
+
+signoff: flow-finish signoff-run
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/placed $(BUILD)/signoff

@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------
+# fastroute.tcl    Global routing layers and capacity
+# ----------------------------------------------------------------------
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Crowded Metal2 slows detailed routing most, so it gives up the most.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

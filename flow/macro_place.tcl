@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------
+# macro_place.tcl    SRAM placement by data flow
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] sram_macros.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+array set macro [find_srams]
+
+set halo         [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+set queue_gap    [expr {2 * $halo}]
+set bank_gap     [expr {2 * $halo}]
+set bank_channel [expr {round(200 * $dbu)}]
+
+# Hooks run inside a proc, so what the procs share is global.
+set ::manufacturing_grid [[ord::get_db_tech] getManufacturingGrid]
+
+proc snap {value} {
+  set grid $::manufacturing_grid
+  return [expr {int(round(double($value) / $grid)) * $grid}]
+}
+
+proc place_sram {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [snap $x] [snap $y]
+  $inst setPlacementStatus FIRM
+}
+
+set queue_width  [[$macro(in,lo) getMaster] getWidth]
+set queue_height [[$macro(in,lo) getMaster] getHeight]
+set bank_width   [[$macro(bank,0) getMaster] getWidth]
+set bank_height  [[$macro(bank,0) getMaster] getHeight]
+
+# Input queue: north edge, west end, pins facing south
+set y [expr {[$core yMax] - $queue_height}]
+place_sram $macro(in,lo) [$core xMin] $y R0
+place_sram $macro(in,hi) [expr {[$core xMin] + $queue_width + $queue_gap}] $y R0
+
+# Output queue: south edge, east end, pins facing north
+set x [expr {[$core xMax] - 2 * $queue_width - $queue_gap}]
+place_sram $macro(out,lo) $x [$core yMin] MX
+place_sram $macro(out,hi) [expr {$x + $queue_width + $queue_gap}] [$core yMin] MX
+
+# Residual banks: a 2x2 cluster at the core's centre, bank {j[0], i[0]}
+# in row j[0] and column i[0]. Both rows face their pins into one channel.
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set west_x   [expr {$centre_x - $bank_gap / 2 - $bank_width}]
+set east_x   [expr {$centre_x + $bank_gap / 2}]
+set upper_y  [expr {$centre_y + $bank_channel / 2}]
+set lower_y  [expr {$centre_y - $bank_channel / 2 - $bank_height}]
+place_sram $macro(bank,0) $west_x $lower_y MX
+place_sram $macro(bank,1) $east_x $lower_y MX
+place_sram $macro(bank,2) $west_x $upper_y R0
+place_sram $macro(bank,3) $east_x $upper_y R0
+
+# The cluster must clear both queues with their halos.
+set cluster_top    [expr {$upper_y + $bank_height + $halo}]
+set cluster_bottom [expr {$lower_y - $halo}]
+if {$cluster_top > [[$macro(in,lo) getBBox] yMin] - $halo ||
+    $cluster_bottom < [[$macro(out,lo) getBBox] yMax] + $halo} {
+  utl::error FLW 911 "Core too small: the residual cluster meets a queue's halo"
+}
+
+# Halos
+foreach key [array names macro] {
+  odb::dbBox_create $macro($key) $halo $halo $halo $halo
+}
