@@ -6,6 +6,9 @@ ROOT  := $(abspath .)
 BUILD := $(ROOT)/build
 
 include tools/tools.mk
+include tools/checks.mk
+include scripts/scan_shift/scan_shift.mk
+include scripts/xprop/xprop.mk
 
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
