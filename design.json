@@ -19,24 +19,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "hclk", "period_ns": 16.667, "target_ns": 16.667}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 16.667,
+      "target_ns": 16.667
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "dcu_tb",
-    "files": ["tb/dcu_tb.sv"],
+    "files": [
+      "tb/models/sg13g2_slgcp_1.v",
+      "tb/dcu_ref_pkg.sv",
+      "tb/dcu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure",
+      "+test=maps",
+      "+test=host",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=both_resets",
+      "+test=settle",
+      "+test=pause",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dcu_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dcu_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_shot", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dcu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_shot",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -189,7 +189,7 @@ previous position is taken as 0.
 3.4 Lag prediction
 ------------------
 
-Each axis has ``LAG_SECTIONS`` first-order sections (3 in this build,
+Each axis has ``LAG_SECTIONS`` first-order sections (2 in this build,
 section 6.5). Section ``s`` of an axis has a signed 16-bit gain ``g``, a
 table of 32 unsigned 16-bit decay factors ``d[0..31]`` (32,768 is 1.0,
 so the table can hold exactly one), a signed 16-bit state ``S`` and an
@@ -389,4 +389,4 @@ section 5.
 -------------------
 
 ``LAG_SECTIONS`` sets the sections per axis, from 2 to 4. This build uses
-3. The register map keeps room for four.
+2. The register map keeps room for four.

@@ -598,7 +598,7 @@ def render(cases, command):
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the model stream for the testbench.")
-    parser.add_argument("--lag-sections", type=int, default=3)
+    parser.add_argument("--lag-sections", type=int, default=2)
     parser.add_argument("--output", type=pathlib.Path, default=DEFAULT_PATH)
     parser.add_argument("--check", action="store_true",
                         help="compare with the file instead of writing it")

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module dcu_ahb_slave #(
-    parameter int LAG_SECTIONS = 3
+    parameter int LAG_SECTIONS = 2
 ) (
     input  logic        hclk,
     input  logic        hresetn,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module dcu_lag #(
-    parameter int LAG_SECTIONS = 3
+    parameter int LAG_SECTIONS = 2
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module echinus_dcu #(
-    parameter int LAG_SECTIONS = 3
+    parameter int LAG_SECTIONS = 2
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
