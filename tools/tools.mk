@@ -54,6 +54,9 @@ $(SYNTH_SDC): $(SYNTH_SDC_SRC)
 LAYPNR        ?= $(shell command -v laypnr)
 # The same executable for the project's own scripts on layout databases
 LAYOUT_TOOL   ?= $(LAYPNR)
+
+# Settings of the layout tool's own commands, sourced by the floorplan hook
+export LAYOUT_TOOL_TCL := $(TOOLS_DIR)/layout_tool.tcl
 FLOW_HOME     ?= /opt/orfs/flow
 FLOW_CONFIG   ?= $(ROOT)/flow/config.mk
 FLOW_WORK     ?= $(BUILD)/flow
