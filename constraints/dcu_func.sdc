@@ -23,10 +23,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ======================================================================
 
-# Functional mode: the reset synchronizers drive the core reset.
-set_case_analysis 0 [get_ports test_mode]
-# Functional mode: every flop takes its functional input.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets DCU_SCAN_FREE to leave both test inputs free, so
+# that the shift paths get hold repair as well.
+if {![info exists ::env(DCU_SCAN_FREE)] || !$::env(DCU_SCAN_FREE)} {
+    # Functional mode: the reset synchronizers drive the core reset.
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional mode: every flop takes its functional input.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ======================================================================
 # Derates and port loads

@@ -23,6 +23,10 @@ export SDC_FILE            ?= $(PROJECT_DIR)/constraints/dcu_func.sdc
 # checks read the file again to find constraints that match nothing.
 export DESIGN_SDC_FILE     ?= $(SDC_FILE)
 
+# scan_en and test_mode stay free in the flow, so that hold is repaired
+# on the shift paths too. Sign-off holds them by mode.
+export DCU_SCAN_FREE = 1
+
 # ----------------------------------------------------------------------
 # Libraries and corners
 # ----------------------------------------------------------------------
@@ -79,9 +83,38 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/placement_checks.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
+# Scan enable and reset trees by location, ahead of the repair
+export PRE_RESIZE_TCL = $(FLOW_DIR)/fanout_trees.tcl
+
 # Placement picture, drawn by the open tool from the placed DEF
 export PICTURE_EXE ?= openroad
 export PICTURE_TCL  = $(FLOW_DIR)/placement_picture.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The trunk and H-tree are built by hand, and the tree builder works
+# below the quadrant taps and behind the clock gates. Eight sinks at
+# most on a leaf, as the library's fanout limit asks.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 100
+export CTS_BUF_LIST           = sg13g2_buf_8 sg13g2_buf_16
+
+# No skew on purpose: delaying a register's clock would take it past
+# the insertion delay limit.
+export CTS_MAX_SKEW           = 0
+
+# Largest half perimeter of the registers behind one clock gate (um),
+# and the buffers ahead of the registers that have no gate
+export CLOCK_GATE_SPAN        = 300
+export CLOCK_FREE_STAGES      = 2
+
+# Hold is repaired with a margin, since the SRAM inputs rest on skew.
+export HOLD_SLACK_MARGIN = 0.1
 
 # ----------------------------------------------------------------------
 # Routing
@@ -89,3 +122,14 @@ export PICTURE_TCL  = $(FLOW_DIR)/placement_picture.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# The database keeps the floorplan's layer adjustments, so global
+# routing sets them again.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Antenna repair after global and detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Fill without decap cells, which break the Metal1 spacing rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

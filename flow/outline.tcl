@@ -6,6 +6,12 @@
 # flow's dont_use list, and would bring in the banned smallest cells.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Settings of the layout tool's own, which the database keeps for every
+# later step, come from the tool's include.
+if {[info exists ::env(LAYOUT_TOOL_TCL)] && $::env(LAYOUT_TOOL_TCL) ne ""} {
+  source $::env(LAYOUT_TOOL_TCL)
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 

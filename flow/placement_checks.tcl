@@ -52,6 +52,42 @@ if {[info exists ::env(PICTURE_EXE)] && [auto_execok $::env(PICTURE_EXE)] ne ""}
 }
 
 # ----------------------------------------------------------------------
+# Constraints that match nothing
+# ----------------------------------------------------------------------
+
+# The constraint file is read once more with each object query counting
+# the patterns that find nothing. Queries with -quiet may find nothing.
+# The flow leaves the test inputs free, and this reading holds them as
+# the functional mode does, so that the endpoint check below sees the
+# constraints of sign-off.
+set ::sdc_misses {}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
+foreach query $queries {
+  rename ::$query ::sdc_check_$query
+  proc ::$query {args} [string map [list QUERY $query] {
+    set result [::sdc_check_QUERY {*}$args]
+    if {[llength $result] == 0 && "-quiet" ni $args} {
+      lappend ::sdc_misses [regsub -all {\s+} "QUERY $args" " "]
+    }
+    return $result
+  }]
+}
+set scan_free [expr {[info exists ::env(DCU_SCAN_FREE)] ? $::env(DCU_SCAN_FREE) : 0}]
+set ::env(DCU_SCAN_FREE) 0
+set sdc_error [catch {source $::env(DESIGN_SDC_FILE)} sdc_message]
+set ::env(DCU_SCAN_FREE) $scan_free
+foreach query $queries {
+  rename ::$query {}
+  rename ::sdc_check_$query ::$query
+}
+if {$sdc_error} {
+  fail "constraints stop with: $sdc_message"
+}
+foreach miss $::sdc_misses {
+  fail "constraint matches nothing: $miss"
+}
+
+# ----------------------------------------------------------------------
 # Unconstrained endpoints
 # ----------------------------------------------------------------------
 
@@ -74,36 +110,6 @@ foreach pin [sta::endpoints] {
 }
 if {[llength $unconstrained] > 0} {
   fail "[llength $unconstrained] unconstrained endpoints, such as [join [lrange $unconstrained 0 4] {, }]"
-}
-
-# ----------------------------------------------------------------------
-# Constraints that match nothing
-# ----------------------------------------------------------------------
-
-# The constraint file is read once more with each object query counting
-# the patterns that find nothing. Queries with -quiet may find nothing.
-set ::sdc_misses {}
-set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
-foreach query $queries {
-  rename ::$query ::sdc_check_$query
-  proc ::$query {args} [string map [list QUERY $query] {
-    set result [::sdc_check_QUERY {*}$args]
-    if {[llength $result] == 0 && "-quiet" ni $args} {
-      lappend ::sdc_misses [regsub -all {\s+} "QUERY $args" " "]
-    }
-    return $result
-  }]
-}
-set sdc_error [catch {source $::env(DESIGN_SDC_FILE)} sdc_message]
-foreach query $queries {
-  rename ::$query {}
-  rename ::sdc_check_$query ::$query
-}
-if {$sdc_error} {
-  fail "constraints stop with: $sdc_message"
-}
-foreach miss $::sdc_misses {
-  fail "constraint matches nothing: $miss"
 }
 
 # ----------------------------------------------------------------------
