@@ -153,6 +153,15 @@ proc ends_badly {inst} {
       }
     }
   }
+  # scan_out must be known after reset, so the last flop needs a reset
+  set reset [$inst findITerm RESET_B]
+  if {$reset ne "NULL" && [$reset getNet] ne "NULL"} {
+    foreach iterm [[$reset getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match *tiehi* [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
   set q [[$inst findITerm Q] getNet]
   return [expr {$q ne "NULL" && [llength [$q getBTerms]] > 0}]
 }
