@@ -91,3 +91,50 @@ input_ns = [0.0, 10.0]
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 10.0]
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_bridge.request", "u_host_bridge.acknowledge"]
+reason = "four-phase request and acknowledge of the host bridge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_bridge.host_write", "u_host_bridge.host_addr", "u_host_bridge.host_wdata",
+          "u_host_bridge.read_data"]
+reason = "held while the request or acknowledge is in flight, and read only after it has been synchronized"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+reason = "asynchronous core reset, released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n"]
+reason = "test_mode bypasses the reset synchronizers, and the reset is held static while the chains shift"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot"]
+reason = "AHB-Lite burst and protection signals carry nothing that the slave uses"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are told apart from IDLE and BUSY by bit 1 alone, and the slave treats both alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["shot_in_data[54]", "shot_in_data[55]", "shot_in_data[56]", "shot_in_data[57]", "shot_in_data[58]",
+          "shot_in_data[59]", "shot_in_data[60]", "shot_in_data[61]", "shot_in_data[62]", "shot_in_data[63]"]
+reason = "reserved flags of the input word, which are not passed on"
