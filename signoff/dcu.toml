@@ -81,6 +81,18 @@ modes     = ["shift"]
 input_ns  = [0.0, 7.5]
 output_ns = [0.0, 7.5]
 
+# Scan ports in the functional mode carry nothing, and keep a quarter of
+# their chain clock's period.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
 # Scan ports: a quarter of the 25 MHz shift period.
 [[timing.port]]
 name     = "scan_in*"

@@ -1610,6 +1610,41 @@ module dcu_tb;
         end
     endtask
 
+    // A read must not load the entry it reads, and a write must load no
+    // other entry. Each entry holds its own value, its neighbour in the same
+    // table is rewritten, and the entry is then read twice.
+    task automatic sweep_table_reads();
+        logic [13:0] table_addr [$];
+        logic [13:0] addr;
+        logic [13:0] neighbour;
+        for (int k = 0; k < 10; k++) begin
+            table_addr.push_back(A_COEF_X + 14'(4 * k));
+            table_addr.push_back(A_COEF_Y + 14'(4 * k));
+        end
+        for (int e = 0; e < 32; e++)
+            table_addr.push_back(A_SETTLE + 14'(4 * e));
+        for (int q = 0; q < 8; q++)
+            if ((q & 3) < LAG_SECTIONS) begin
+                table_addr.push_back(A_GAIN + 14'(4 * q));
+                for (int k = 0; k < 32; k++)
+                    table_addr.push_back(A_DECAY + 14'(128 * q + 4 * k));
+            end
+
+        foreach (table_addr[i])
+            reg_write(table_addr[i], rnd32());
+        foreach (table_addr[i]) begin
+            addr      = table_addr[i];
+            neighbour = addr ^ 14'h4;
+            if (expect_error(neighbour, 1'b1, 3'd2))
+                neighbour = addr - 14'h4;
+            reg_write(neighbour, rnd32());
+            reg_check(addr);
+            reg_check(addr);
+        end
+        foreach (table_addr[i])
+            reg_check(table_addr[i]);
+    endtask
+
     task automatic test_host();
         logic [13:0] addr;
         logic [13:0] holes [21];
@@ -1744,6 +1779,9 @@ module dcu_tb;
             expect_transfer(addr, rnd_pct(50), data, size);
         end
 
+        // Every table entry read twice, each after a write to its neighbour
+        sweep_table_reads();
+
         // Core-domain addresses while the core is in reset
         core_reset_set(1'b0);
         wait_hclk(4);
@@ -1840,6 +1878,62 @@ module dcu_tb;
         join_none
         bus_no_align = 1'b1;
         bus_one(addr, write, data, 3'd2, resp, rdata);
+    endtask
+
+    // Ends the core reset in a low phase of hclk and reads 'addr' in a
+    // transfer whose address phase ends at rising edge 'edge_count' after it.
+    task automatic core_release_then_read(int edge_count, logic [13:0] addr,
+                                          output bit resp, output logic [31:0] rdata);
+        real t;
+        @(negedge hclk);
+        t = core_quiet_time($realtime + 0.3);
+        while (t > $realtime + HCLK_PERIOD / 2.0 - 0.6) begin
+            @(negedge hclk);
+            t = core_quiet_time($realtime + 0.3);
+        end
+        #(t - $realtime);
+        core_rst_n = 1'b1;
+        model_core_reset_release();
+        repeat (edge_count - 1) @(negedge hclk);
+        bus_no_align = 1'b1;
+        bus_one(addr, 1'b0, 32'h0, 3'd2, resp, rdata);
+    endtask
+
+    // Section 5 windows: a core address gets ERROR up to the fourth hclk
+    // edge after the release and is performed from the sixth, and
+    // CORE_IN_RESET reads 1 and 0 at the same edges. The fifth may go either way.
+    task automatic sweep_core_release();
+        bit          resp;
+        logic [31:0] data;
+        logic [31:0] expected;
+        for (int host = 0; host < 2; host++)
+            for (int edge_count = 1; edge_count <= 7; edge_count++) begin
+                core_reset_set(1'b0);
+                wait_hclk(CORE_RESET_MIN + 1);
+                core_release_then_read(edge_count, host ? A_HOST : A_COEF_X, resp, data);
+                if (host) begin
+                    if (resp !== 1'b0)
+                        fail($sformatf("HOST read at edge %0d after the core reset: ERROR", edge_count));
+                    else if (edge_count <= 4 && data[1] !== 1'b1)
+                        fail($sformatf("HOST 0x%08h at edge %0d after the core reset: CORE_IN_RESET already clear",
+                                       data, edge_count));
+                    else if (edge_count >= 6 && data[1] !== 1'b0)
+                        fail($sformatf("HOST 0x%08h at edge %0d after the core reset: CORE_IN_RESET still set",
+                                       data, edge_count));
+                end else begin
+                    void'(shadow_read(A_COEF_X, expected));
+                    if (edge_count <= 4 && resp !== 1'b1)
+                        fail($sformatf("core read at edge %0d after the core reset was performed", edge_count));
+                    else if (edge_count >= 6 && resp !== 1'b0)
+                        fail($sformatf("core read at edge %0d after the core reset got ERROR", edge_count));
+                    else if (!resp && data !== expected)
+                        fail($sformatf("core read at edge %0d after the core reset gave 0x%08h, expected 0x%08h",
+                                       edge_count, data, expected));
+                end
+                wait_core_visible();
+            end
+        reg_write(A_HOST, 32'h1);
+        reg_check(A_HOST);
     endtask
 
     // After a core reset: a refused access is retried until the fabric side
@@ -2096,6 +2190,9 @@ module dcu_tb;
 
         // Minimum core reset in each cycle of a write and of a read
         sweep_core_reset();
+
+        // Release windows seen from the fabric side
+        sweep_core_release();
     endtask
 
     task automatic test_fabric_reset();
@@ -2318,6 +2415,67 @@ module dcu_tb;
         reg_write(A_CTRL, ctrl_word(1'b1, 0, 2));
         raster(30, 100000, 100000, 1000, 1000, 20, 1'b0);
         check_idle_status();
+
+        // Axis lag sums past both 16-bit limits
+        lag_limits();
+        check_idle_status();
+    endtask
+
+    // A calibration shot whose settle time the model must give as
+    // 'expected', so that the case still sits on the threshold it aims at.
+    task automatic limit_shot(int x, int y, bit start, int expected, inout lag_state_t trial);
+        logic [63:0] w;
+        logic [63:0] predicted;
+        bit          known;
+        w = make_shot(x, y, 0, start, 1'b1);
+        predicted = shot_step(trial, w, start, 1'b0, model_active_map, known);
+        if (predicted[63:52] != 12'(expected))
+            fail($sformatf("limit shot x=%0d y=%0d: model gives settle %0d, the case needs %0d",
+                           x, y, predicted[63:52], expected));
+        push_shot(w, 0);
+    endtask
+
+    // With gain 32767 and every decay at one, the two sections of an axis
+    // sum to -65536 or +65534, which saturate to -32768 and +32767, so |L|
+    // is 32768 or 32767. The thresholds sit one below and at each metric,
+    // and a limit taken from the wrong side moves the match by one entry.
+    task automatic lag_limits();
+        lag_state_t trial;
+        int         far;
+        int         near;
+        far  = 500000;
+        near = 20000;
+        reg_write(A_CTRL, ctrl_word(1'b0, 0, 2));
+        wait_idle(100);
+        for (int q = 0; q < 8; q++)
+            if ((q & 3) < LAG_SECTIONS) begin
+                reg_write(A_GAIN + 14'(4 * q), 32'd32767);
+                for (int k = 0; k < 32; k++)
+                    reg_write(A_DECAY + 14'(128 * q + 4 * k), 32'd32768);
+            end
+        reg_write(A_SETTLE + 14'h00, {12'd201, 20'(near + 32767)});
+        reg_write(A_SETTLE + 14'h04, {12'd202, 20'(near + 32768)});
+        reg_write(A_SETTLE + 14'h08, {12'd203, 20'(far + 32766)});
+        reg_write(A_SETTLE + 14'h0C, {12'd204, 20'(far + 32767)});
+        reg_write(A_SETTLE + 14'h10, {12'd205, 20'(far + 32768)});
+        for (int e = 5; e < 32; e++)
+            reg_write(A_SETTLE + 14'(4 * e), {12'(206 + e), 20'hFFFFF});
+        reg_write(A_CTRL, ctrl_word(1'b1, 0, 2));
+
+        // One jump at a field start
+        trial = model_state;
+        limit_shot(-far, 0, 1'b1, 205, trial);
+        limit_shot(far, 0, 1'b1, 204, trial);
+        limit_shot(0, -far, 1'b1, 205, trial);
+        limit_shot(0, far, 1'b1, 204, trial);
+
+        // Same-sign jumps that keep both sections at their limit
+        for (int axis = 0; axis < 2; axis++)
+            for (int sign = -1; sign <= 1; sign += 2)
+                for (int n = 1; n <= 3; n++)
+                    limit_shot((axis == 0) ? sign * near * n : 0, (axis == 1) ? sign * near * n : 0,
+                               n == 1, (sign < 0) ? 202 : 201, trial);
+        wait_idle(400);
     endtask
 
     // ==================================================================
