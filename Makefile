@@ -16,12 +16,12 @@ PLACED_DEF   := $(FLOW_RESULTS)/3_3_place_gp.def
 PLACED_ODB   := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_V     := $(BUILD)/placed/$(TOP).v
 
-# The sign-off command checks the bench once it passes; mutants join
-# the CI groups from then on.
-CI_GROUPS ?= lock,design,bench,mutants
+# Mutants joined the CI groups once the bench passed, and coverage at
+# the RTL freeze.
+CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all ci model-test bench place placed-netlist equiv-placed early \
-        floorplan-check signoff signoff-run clean
+        floorplan-check signoff signoff-run insertion own-checks clean
 
 all: place
 
@@ -78,7 +78,23 @@ ci: model-test bench place equiv-placed early floorplan-check
 signoff-run:
 	$(SIGNOFF) run signoff/dcu.toml -j $(SIGNOFF_JOBS)
 
-signoff: flow-finish signoff-run
+# Own checks on the routed layout: insertion delay and SRAM clock lead,
+# the scan shift through every chain and the four-state reset
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+
+insertion:
+	CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		$(LAYOUT_TOOL) -exit -no_splash -no_init scripts/check_insertion.tcl \
+		> $(BUILD)/check_insertion.log 2>&1; status=$$?; tail -20 $(BUILD)/check_insertion.log; exit $$status
+
+own-checks: flow-finish
+	$(MAKE) insertion
+	$(MAKE) scan-shift LAYOUT_DB=$(FINAL_ODB) CHECKS_DIR=$(BUILD)/checks/final
+	$(MAKE) xprop LAYOUT_DB=$(FINAL_ODB) CHECKS_DIR=$(BUILD)/checks/final
+
+signoff: flow-finish
+	$(MAKE) signoff-run
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/placed $(BUILD)/signoff

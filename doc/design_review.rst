@@ -34,7 +34,8 @@ The first review found the faults below.
      - Held address, data, direction and read data have no reset and change
        only while request and acknowledge are low. ERROR when the core reset
        is seen before the acknowledge.
-     - Bench run ``test=reset_bridge``
+     - Bench runs ``test=fabric_reset``, ``test=core_reset`` and
+       ``test=both_resets``
    * - DR-2
      - A core-only reset clears every table and reopens the shot port, and
        mid-field shots are corrected with zero tables.
@@ -42,14 +43,14 @@ The first review found the faults below.
      - The core leaves reset with RUN at 0 and ``shot_in_ready`` low. The
        first shot after RUN is a field start. ``CORE_RESET_SEEN`` records
        the reset.
-     - Bench run ``test=reset_core``
+     - Bench run ``test=core_reset``
    * - DR-3
      - A metric above every threshold, or an all-zero table, selects entry 0
        and the longest jump gets the shortest settle.
      - Serious
      - Entry 31 matches every metric that no lower entry matches. The lowest
        match wins, and the compare is unsigned.
-     - Bench run ``test=settle_table``
+     - Bench run ``test=settle``
    * - DR-4
      - A lone shot in empty queues is stranded because the gated queue clock
        stops before the capture cycle.
@@ -63,14 +64,14 @@ The first review found the faults below.
      - Serious
      - Decay in unsigned Q1.15, saturation of every state and sum, elapsed
        index saturated on the last entry.
-     - Bench run ``test=lag_limits``, model tests
+     - Bench run ``test=settle``, model tests
    * - DR-6
      - A map switch during traffic corrects queued shots of the running
        field with the new map.
      - Serious
      - ``MAP_SEL`` is taken at the next field start that reaches the
        interpolator. Status shows the active map and the pending switch.
-     - Bench run ``test=map_switch``
+     - Bench run ``test=maps``
    * - DR-7
      - The input queue runs dry inside a field, the true lag decays to zero,
        and the predictor keeps the decayed value and settles too short.
@@ -78,14 +79,16 @@ The first review found the faults below.
      - Underrun shots raise an error bound in every section, which is added
        to the lag magnitude (Interface Specification, section 3.4). Status
        counts the underruns.
-     - Bench run ``test=underrun``
+     - Bench run ``test=pause``
    * - DR-8
      - Two sections sharing a decay multiplier stretch the loop to five
        cycles.
      - Moderate
      - Each section has its own multipliers, and nothing in the loop is
        shared.
-     - Bench run ``test=workload`` (figure ``cycles_per_shot``)
+     - Bench run ``test=workload`` (figure ``cycles_per_shot``) at the
+       built value of 2. Values 3 and 4 were run only in a unit testbench
+       that is not kept
    * - DR-9
      - Every macro input misses hold by about 0.6 ns at zero skew, and delay
        cells will be banned.
@@ -93,20 +96,21 @@ The first review found the faults below.
      - The macro clock pins are clocked at least 0.7 ns early. Bit masks are
        tied high.
      - Routed timing at the slow and fast corners on every macro pin
+       (``runs/sram_clock.rst``)
    * - DR-10
      - Delay cells and smallest buffers replaced in the kit update move more
        than 5% of the instances.
      - Serious
      - The frozen design uses no delay cell, no ``sg13g2_buf_1`` and no
        ``sg13g2_inv_1``.
-     - Banned-cell count in the frozen run record, the update run
+     - Banned-cell count in ``runs/README.rst``
    * - DR-11
      - A 120 um residual channel less two halos is filled by capture flops
        and a multiplier.
      - Serious
      - A channel of about 200 um holding only the capture and bank-input
        flops. The interpolation multiplies sit east of the cluster.
-     - Placement density and congestion in the first placed run
+     - Placement density and congestion in ``runs/residual_channel.rst``
 
 2 Second review
 ===============
@@ -131,7 +135,7 @@ requirements.
      - The error bound of section 3.4 of the Interface Specification. It
        grows by the old state's magnitude at an underrun, decays with the
        section and is added to the magnitude until the next field start.
-     - Model tests, bench run ``test=underrun``
+     - Model tests, bench runs ``test=pause`` and ``test=vectors``
    * - DR-13
      - An AHB transfer in the first cycle after ``hresetn`` rises is lost
        with OKAY while a release synchronizer still holds the slave in
@@ -139,7 +143,8 @@ requirements.
      - Serious
      - ``hresetn`` is released synchronously to ``hclk`` and resets the AHB
        slave directly. Its recovery and removal are timed.
-     - Bench run ``test=reset_fabric``
+     - Bench runs ``test=fabric_reset`` and ``test=both_resets``, with an
+       access in the first cycle after the release
    * - DR-14
      - After a short fabric reset, the acknowledge of an old core access
        completes a new one, which is never performed.
@@ -147,7 +152,8 @@ requirements.
      - The minimum ``hresetn`` length of 16 ``hclk`` periods covers the
        longest core access and the acknowledge's return (Design
        Specification, section 3.2).
-     - Bench run ``test=reset_bridge``
+     - Bench runs ``test=fabric_reset`` and ``test=both_resets``, with
+       the reset at its minimum length in each cycle of a transfer
    * - DR-15
      - A core reset in mid-traffic changes a macro's address within its hold
        time and can damage stored residuals, which the host does not
@@ -163,4 +169,5 @@ requirements.
      - An underrun is any entry more than four cycles after the previous one
        with fewer than three shots waiting. The DAC takes at least four
        cycles per shot.
-     - Model tests, bench run ``test=underrun``
+     - Model tests, bench run ``test=pause`` (entries 3 to 6 edges apart,
+       0 to 5 shots waiting)

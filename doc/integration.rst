@@ -1,0 +1,82 @@
+.. ======================================================================
+.. integration.rst    Notes for chip integration
+.. ======================================================================
+
+==================================
+Echinus-DCU Integration Notes
+==================================
+
+Echinus-DCU is delivered as a hardened block with its GDS, LEF, Liberty
+timing models, netlist, parasitics and constraints. This document gives
+what the chip needs to place, power, clock and program it.
+
+1 Views
+=======
+
+The views below are written by ``make views`` into ``build/views/`` from
+the routed database.
+
+.. table:: Hand-off views
+
+   ============================== ==================================================
+   File                           Contents
+   ============================== ==================================================
+   ``echinus_dcu.gds``            Layout with the kit's cells and macros merged
+   ``echinus_dcu.lef``            Abstract: outline, pins, obstructions
+   ``echinus_dcu_slow.lib``       Timing model at 1.08 V, 125 C
+   ``echinus_dcu_typ.lib``        Timing model at 1.20 V, 25 C
+   ``echinus_dcu_fast.lib``       Timing model at 1.32 V, -40 C
+   ``echinus_dcu.v``              Final netlist
+   ``echinus_dcu_slow.spef``      Parasitics, maximum RC
+   ``echinus_dcu_fast.spef``      Parasitics, minimum RC
+   ``echinus_dcu_func.sdc``       Constraints of the functional mode
+   ``echinus_dcu_shift.sdc``      Constraints of the scan-shift mode
+   ============================== ==================================================
+
+2 Placement and power
+=====================
+
+The block is a rectangle of 1.4:1 with its long side west to east. The
+shot input, ``core_clk`` and ``core_rst_n`` are on the west edge, the
+corrected output on the east edge, and the AHB port, ``hclk``,
+``hresetn`` and the test ports on the south edge. Signals use Metal2 to
+Metal5 inside the block. The supplies VDD and VSS are vertical TopMetal1
+straps over the whole block, which the chip's TopMetal2 grid must cross
+and join along their length. TopMetal2 is free over the block. The block's
+own static IR drop stays within 3% of the supply with the straps fed along
+their length, so the chip grid's drop to the straps adds to it.
+
+3 Clocks and resets
+===================
+
+``core_clk`` (120 MHz) and ``hclk`` (60 MHz) are asynchronous. The core
+clock's insertion delay inside the block is at most 2.7 ns to every sink,
+which is the figure to which the pattern path and the DAC interface are
+balanced. The port budgets count from the mean clock arrival at the
+block's registers.
+
+``core_rst_n`` may be asserted and released at any time and is
+synchronized inside. ``hresetn`` must be released synchronously to
+``hclk``, as AHB requires. The minimum reset lengths and the clocks that
+must run during them are given in the Interface Specification, section 5.
+
+4 Bring-up
+==========
+
+After a core reset, the host writes the coefficients, the settle table,
+the gains and decay tables of each lag section and the residual map that
+it will use, writes ``MAP_SEL``, and then sets ``CTRL.RUN``. The first
+shot after RUN is treated as a field start. ``HOST.CORE_RESET_SEEN`` shows
+whether the core was reset since the host last cleared it, and a host
+that finds it set must reload everything, since the residual maps are
+undefined after a core reset.
+
+5 Test
+======
+
+Full scan has eight chains: ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to
+6 hold the ``core_clk`` flops and chain 7 the ``hclk`` flops. In the shift
+mode both clocks run at 25 MHz with ``test_mode`` and ``scan_en`` at 1,
+and ``test_mode`` bypasses the core reset synchronizer, so the tester
+controls the resets directly. ``test_mode`` is held at 0 in functional
+operation.
