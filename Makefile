@@ -7,6 +7,7 @@ BUILD := $(ROOT)/build
 
 include tools/tools.mk
 include tools/checks.mk
+include flow/views.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/xprop/xprop.mk
 

@@ -5,9 +5,10 @@
 # core_clk enters on the west edge. A buffered trunk takes it to the
 # core's centre, and a two-level H-tree from there to one tap in each
 # quadrant. The tree builder then grows the tree below each tap and
-# behind each clock gate. The SRAM clocks leave the trunk early, so
-# that every macro is clocked well before the flops around it, which
-# meets the macros' input hold without delay cells.
+# behind each clock gate. The SRAM clocks leave the trunk early, and
+# the registers around the queues wait behind a buffer more, so that
+# every macro is clocked well before the flops around it, which meets
+# the macros' input hold without delay cells.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -19,6 +20,7 @@ set ::clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set ::clock_step   [expr {550 * $dbu}]
 set ::clock_reach  [expr {650 * $dbu}]
 set ::clock_built  {}
+set ::clock_pad_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 
 proc gate_output {inst} {
   return [$inst findITerm GCLK]
@@ -49,10 +51,13 @@ proc iterm_place {iterm} {
 }
 
 # One clock buffer at x y, driven from net, and its new output net
-proc clock_buffer {net x y prefix} {
+proc clock_buffer {net x y prefix {master ""}} {
   incr ::clock_count
+  if {$master eq ""} {
+    set master $::clock_buffer
+  }
   set name   ${prefix}_$::clock_count
-  set inst   [odb::dbInst_create $::clock_block $::clock_buffer $name]
+  set inst   [odb::dbInst_create $::clock_block $master $name]
   set output [odb::dbNet_create $::clock_block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $net
@@ -64,19 +69,21 @@ proc clock_buffer {net x y prefix} {
 }
 
 # Buffers spaced evenly along an L from one point to another, first
-# across and then along the rows. Returns the last net, and the nets
-# with the place of their drivers.
-proc clock_chain {net from to prefix {step 0}} {
+# across and then along the rows, the last one at the far end. With
+# inside set, the buffers stand only between the ends and the last
+# wire runs to the load. Returns the last net, and the nets with the
+# place of their drivers.
+proc clock_chain {net from to prefix {step 0} {inside 0}} {
   lassign $from x0 y0
   lassign $to   x1 y1
   if {$step == 0} {
     set step $::clock_step
   }
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count  [expr {max(1, int(ceil(double($length) / $step)))}]
+  set count  [expr {max(1, int(ceil(double($length) / $step)) - $inside)}]
   set taps   {}
   for {set i 1} {$i <= $count} {incr i} {
-    set along [expr {double($length) * $i / $count}]
+    set along [expr {double($length) * $i / ($count + $inside)}]
     set across [expr {abs($x1 - $x0)}]
     if {$along <= $across} {
       set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * $along}]
@@ -162,6 +169,101 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
 puts "Clock gates: $copies copies by region"
 
 # ----------------------------------------------------------------------
+# Registers around the SRAMs
+# ----------------------------------------------------------------------
+
+# A gate with no more registers than one leaf gets no buffer from the
+# tree builder, so its registers come about 0.3 ns before the rest.
+# Where they launch into an SRAM or capture from one, that eats the
+# SRAM's lead. Such a gate gets buffers of its own behind it and no
+# tree, which brings its registers level with the others.
+proc register_gates {cells} {
+  set gates {}
+  foreach cell $cells {
+    set inst [$::clock_block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {$driver ne "NULL" && $driver eq [gate_output [$driver getInst]]} {
+        lappend gates [$driver getInst]
+      }
+    }
+  }
+  return $gates
+}
+
+# Gates of the registers around each SRAM. Those of the queues, whose
+# clock comes through a gate of their own, are kept apart.
+set neighbour_gates {}
+set queue_side_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set inputs  {}
+  set outputs {}
+  set gated   0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && $driver eq [gate_output [$driver getInst]]} {
+      set gated 1
+      continue
+    }
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isInputSignal]} {
+      lappend inputs $pin
+    } elseif {[$iterm isOutputSignal]} {
+      lappend outputs $pin
+    }
+  }
+  set gates [register_gates [concat \
+    [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+    [get_fanout -from $outputs -endpoints_only -only_cells -flat]]]
+  lappend neighbour_gates {*}$gates
+  if {$gated} {
+    lappend queue_side_gates {*}$gates
+  }
+}
+set neighbour_gates  [lsort -unique $neighbour_gates]
+set queue_side_gates [lsort -unique $queue_side_gates]
+
+set ::clock_untreed {}
+set pad_count 0
+foreach gate $neighbour_gates {
+  set output [[gate_output $gate] getNet]
+  set loads  [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  if {[llength $loads] > $::env(CTS_CLUSTER_SIZE)} {
+    continue
+  }
+  foreach load $loads {
+    $load disconnect
+  }
+  lassign [$gate getLocation] x y
+  set net $output
+  for {set stage 0} {$stage < $::env(CLOCK_PAD_STAGES)} {incr stage} {
+    lassign [clock_buffer $net $x $y clock_pad $::clock_pad_buffer] - net
+  }
+  foreach load $loads {
+    $load connect $net
+  }
+  lappend ::clock_untreed [$output getName]
+  incr pad_count
+}
+puts "Clock gates beside the SRAMs: $pad_count with buffers of their own"
+
+# ----------------------------------------------------------------------
 # Sinks of the core clock
 # ----------------------------------------------------------------------
 
@@ -244,9 +346,13 @@ if {[llength $bank_pins] > 0} {
 }
 
 # Queue pairs: each gate already stands at its macros' clock pins, and
-# is fed from the nearest point of the trunk.
+# is fed from the nearest point of the trunk. A buffer beside the gate
+# would only add its own delay, so the branch's buffers stand between
+# the ends. The gate drives both clock pins of its macro itself, since
+# a tree below it would only delay them too.
 foreach entry $queue_gates {
   lassign $entry iterm loads
+  lappend ::clock_untreed [[[gate_output [$iterm getInst]] getNet] getName]
   lassign [iterm_place $iterm] x y
 
   set best {}
@@ -258,7 +364,7 @@ foreach entry $queue_gates {
     }
   }
   lassign $best - net tap_x tap_y
-  lassign [clock_chain $net [list $tap_x $tap_y] [list $x $y] clock_queue $::clock_reach] branch_net
+  lassign [clock_chain $net [list $tap_x $tap_y] [list $x $y] clock_queue $::clock_reach 1] branch_net
   $iterm connect $branch_net
 }
 
@@ -276,10 +382,33 @@ foreach iterm $sinks {
   }
   lassign [iterm_place $iterm] x y
   set quadrant [expr {$x >= $centre_x ? "east" : "west"}],[expr {$y >= $centre_y ? "north" : "south"}]
-  if {[is_clock_gate [$iterm getInst]]} {
+  if {[$iterm getInst] in $queue_side_gates && $::env(CLOCK_QUEUE_STAGES) > 0} {
+    lappend queue_side($quadrant) $iterm
+  } elseif {[is_clock_gate [$iterm getInst]]} {
     $iterm connect $tap($quadrant)
   } else {
     lappend free($quadrant) $iterm
+  }
+}
+
+# The gates of the registers around the queues wait behind buffers of
+# their own at the tap, which meets the queue inputs' hold without hold
+# buffers at the macros. The tree builder leaves a net of a few sinks
+# alone, so each chain drives one leaf's worth of gates, taken by x.
+set leaf $::env(CTS_CLUSTER_SIZE)
+foreach quadrant [array names queue_side] {
+  set driver [net_driver $tap($quadrant)]
+  lassign [[$driver getInst] getLocation] x y
+  set gates [lsort -integer -index 1 [lmap iterm $queue_side($quadrant) {list $iterm {*}[iterm_place $iterm]}]]
+  for {set first 0} {$first < [llength $gates]} {incr first $leaf} {
+    set net $tap($quadrant)
+    for {set stage 0} {$stage < $::env(CLOCK_QUEUE_STAGES)} {incr stage} {
+      lassign [clock_buffer $net $x $y clock_queue_side] - net
+    }
+    foreach entry [lrange $gates $first [expr {$first + $leaf - 1}]] {
+      [lindex $entry 0] connect $net
+    }
+    set free_net(queue,$quadrant,$first) $net
   }
 }
 foreach quadrant [array names free] {
@@ -343,7 +472,10 @@ foreach key [array names free_net] {
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst] && [[gate_output $inst] getNet] ne "NULL"} {
-    lappend tree_nets [[[gate_output $inst] getNet] getName]
+    set name [[[gate_output $inst] getNet] getName]
+    if {$name ni $::clock_untreed} {
+      lappend tree_nets $name
+    }
   }
 }
 

@@ -113,6 +113,11 @@ export CTS_MAX_SKEW           = 0
 export CLOCK_GATE_SPAN        = 300
 export CLOCK_FREE_STAGES      = 2
 
+# Buffers behind a gate of one leaf whose registers face an SRAM, and
+# ahead of every gate whose registers face a queue
+export CLOCK_PAD_STAGES       = 2
+export CLOCK_QUEUE_STAGES     = 1
+
 # Hold is repaired with a margin, since the SRAM inputs rest on skew.
 export HOLD_SLACK_MARGIN = 0.1
 

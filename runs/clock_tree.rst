@@ -78,3 +78,7 @@ tightened limit as it should:
 
    INSERTION_LIMIT_NS=2.0
    FAIL  core_clk insertion delay 2.071 ns, limit 2.00 ns
+
+The queues lead by 0.91 ns or more in run 11, where the registers
+around them wait behind one buffer more and the queue gates drive their
+macros without a tree (``sram_clock.rst``).
