@@ -8,6 +8,7 @@ BUILD := $(ROOT)/build
 include tools/tools.mk
 include tools/checks.mk
 include flow/views.mk
+include eco/eco.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/xprop/xprop.mk
 
@@ -22,7 +23,7 @@ PLACED_V     := $(BUILD)/placed/$(TOP).v
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all ci model-test bench place placed-netlist equiv-placed early \
-        floorplan-check signoff signoff-run insertion own-checks clean
+        floorplan-check signoff signoff-run signoff-eco-run insertion own-checks clean
 
 all: place
 
@@ -93,9 +94,16 @@ own-checks: flow-finish
 	$(MAKE) scan-shift LAYOUT_DB=$(FINAL_ODB) CHECKS_DIR=$(BUILD)/checks/final
 	$(MAKE) xprop LAYOUT_DB=$(FINAL_ODB) CHECKS_DIR=$(BUILD)/checks/final
 
+signoff-eco-run:
+	$(SIGNOFF) run signoff/dcu_eco.toml -j $(SIGNOFF_JOBS)
+
+# The kit-update ECO starts from the frozen routed database.
 signoff: flow-finish
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
+	$(MAKE) eco
+	$(MAKE) signoff-eco-run
+	$(MAKE) eco-checks
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/placed $(BUILD)/signoff
