@@ -22,8 +22,8 @@ PLACED_V     := $(BUILD)/placed/$(TOP).v
 # the RTL freeze.
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci model-test bench place placed-netlist equiv-placed early \
-        floorplan-check signoff signoff-run signoff-eco-run insertion own-checks clean
+.PHONY: all ci model-test bench place placed-netlist equiv-placed early early-eco \
+        floorplan-check signoff signoff-run signoff-eco-run insertion own-checks handoff clean
 
 all: place
 
@@ -62,6 +62,11 @@ equiv-placed: $(PLACED_V)
 early: $(PLACED_DEF)
 	$(SIGNOFF) run signoff/dcu.toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# The ECO level has no placement of its own in CI: its early check reads
+# the synthesized netlist with the updated kit.
+early-eco: synth eco-kit
+	$(SIGNOFF) run signoff/dcu_eco.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/eco_early
+
 floorplan-check: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=$(FLOW_CONFIG) $(LAYOUT_TOOL) -exit -no_splash -no_init \
 		scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
@@ -71,7 +76,7 @@ floorplan-check: $(PLACED_DEF)
 # Continuous integration
 # ======================================================================
 
-ci: model-test bench place equiv-placed early floorplan-check
+ci: model-test bench place equiv-placed early early-eco floorplan-check
 
 # ======================================================================
 # Sign-off
@@ -104,6 +109,10 @@ signoff: flow-finish
 	$(MAKE) eco
 	$(MAKE) signoff-eco-run
 	$(MAKE) eco-checks
+	$(MAKE) handoff
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen and ECO layouts
+handoff: views eco-views
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/placed $(BUILD)/signoff

@@ -13,8 +13,10 @@ what the chip needs to place, power, clock and program it.
 1 Views
 =======
 
-The views below are written by ``make views`` into ``build/views/`` from
-the routed database.
+The views below are written by ``make handoff`` from the routed
+databases, into ``build/views/`` for the frozen design and into
+``build/views_eco/`` for the kit-update ECO. The ECO's timing models and
+parasitics use the updated extraction rules.
 
 .. table:: Hand-off views
 

@@ -98,9 +98,12 @@ The loop takes four cycles per shot.
    4       Magnitudes, settle compare, elapsed time for the next shot
    ======= ===============================================================
 
-The jump length is subtracted from the 31 thresholds before the loop, so
-cycle 4 holds only the compare of the larger magnitude against those
-differences, the priority select and the next elapsed time.
+The settle metric is split at bit 16 to keep a full-width add out of
+cycle 4. Cycle 3 adds the low 16 bits of the jump length to each axis's
+magnitude and keeps the carry, and cycle 4 compares those sums with the
+low halves of the 31 thresholds beside short compares of the jump length's
+high bits, then selects the lowest match. The next shot's elapsed time,
+``DWELL`` plus ``SETTLE``, is added in its own cycle 1.
 
 2 Memories
 ==========
@@ -260,7 +263,9 @@ net delays carry a 5% derate early and late.
 
 The outline is a rectangle of 1.4:1 with the long side west to east.
 Utilization is the area of the synthesized cells and macros over the core
-area and starts at 54%. The macros follow the data flow: the input queue
+area and starts at 54%. The synthesized cells take 718,765 um2 and the
+macros 921,480 um2, so the core is 2062.08 x 1474.20 um (3.04 mm2, whole
+sites and rows) and the die, with a 12 um margin, 2086.08 x 1504.44 um. The macros follow the data flow: the input queue
 pair along the north edge at its west end in R0, the output queue pair along
 the south edge at its east end in MX, and the four residual banks as a 2 x 2
 cluster at the core's centre, the upper pair in R0 and the lower pair in MX,
@@ -292,4 +297,6 @@ sg13g2_dlygate4sd3_1, sg13g2_buf_1 and sg13g2_inv_1, and raises the
 capacitance per unit length of Metal2 to Metal5 by 10%. The frozen design
 uses none of the banned cells, so the update leaves only a timing repair
 under the new RC, done as a script on the frozen routed database that
-keeps at least 95% of the instances where they were.
+keeps at least 95% of the instances where they were. On the signed-off
+layout the update cost 0.23 ns of setup slack, and the ECO kept every
+frozen instance in place, adding 665 hold buffers.

@@ -1,3 +1,8 @@
+.. ======================================================================
+.. README.rst    Kit-update ECO of the frozen layout
+.. ======================================================================
+
+==============
 Kit update ECO
 ==============
 
@@ -89,9 +94,8 @@ repair adds 665 buffers, most of them ahead of scan data inputs, because the
 repair times the shift paths with the test inputs free, as the flow does, and
 these paths were under the 0.1 ns margin. Every one of the 58,848 frozen
 instances (fill aside) stays at its frozen location, against the required
-95%. The sign-off checks slack, electrical, clocks, frozen, placement and
-routing pass on the ECO database. The whole sign-off (DRC, LVS, antennas,
-power, drop, equivalence and the benches) has not yet been run on it.
+95%. The whole sign-off of ``signoff/dcu_eco.toml`` passed on the ECO
+database (``SIGNOFF PASS dcu_eco``, 30 checks, ``runs/eco.rst``).
 
 4 Make targets
 --------------

@@ -50,7 +50,12 @@ ECO_KLAYOUT ?= klayout
 # Targets
 # ======================================================================
 
-.PHONY: eco eco-checks
+.PHONY: eco eco-checks eco-kit
+
+# The updated kit alone, for the early constraint check in CI
+eco-kit:
+	mkdir -p $(ECO_KIT) $(ECO_LOGS)
+	tclsh $(ECO_SOURCE)/kit_update.tcl $(ECO_KIT) > $(ECO_LOGS)/kit_update.log
 
 # Every run starts again from the frozen database as the flow left it.
 eco:

@@ -6,6 +6,8 @@ VIEWS_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 VIEWS_DIR      ?= $(BUILD)/views
 VIEWS_WORK     := $(VIEWS_DIR)/work
 VIEWS_SOURCE   ?= $(FLOW_RESULTS)
+VIEWS_RC       ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+VIEWS_RULES    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEWS_TCL      := $(VIEWS_FLOW_DIR)/views.tcl
 VIEWS_RUN       = $(LAYOUT_TOOL) -exit -no_splash -no_init $(VIEWS_TCL)
 
@@ -71,10 +73,19 @@ $(VIEWS_WORK)/func_views.sdc: $(ROOT)/constraints/dcu_func.sdc
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_WORK)/func_views.sdc $(VIEWS_TCL)
 	VIEWS_NAME=$(TOP) VIEWS_CORNER=$* VIEWS_THREADS=$(THREADS) VIEWS_DB=$< \
 	VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SDC=$(VIEWS_WORK)/func_views.sdc \
-	VIEWS_RC=$(VIEWS_PLATFORM)/setRC.tcl VIEWS_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules \
+	VIEWS_RC=$(VIEWS_RC) VIEWS_RULES=$(VIEWS_RULES) \
 	VIEWS_SPEF=$(call views_spef,$*) VIEWS_LIB=$@ \
 		$(VIEWS_RUN) > $(VIEWS_WORK)/$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
 
 # Each corner's session writes its parasitics with its model.
 $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_%.lib
 	test -s $@
+
+# ======================================================================
+# Views of the kit-update ECO, with the updated RC and extraction rules
+# ======================================================================
+
+.PHONY: eco-views
+eco-views:
+	$(MAKE) views VIEWS_SOURCE=$(BUILD)/eco/results VIEWS_DIR=$(BUILD)/views_eco \
+		VIEWS_RC=$(BUILD)/eco/kit/setRC.tcl VIEWS_RULES=$(BUILD)/eco/kit/IHP_rcx_patterns.rules

@@ -120,3 +120,26 @@ run 10, on paths from ``u_lag.lag_section[1].u_section_y.state_decayed``
 to ``u_lag.u_settle.metric_sum_y``. Their clocks did not change between
 the runs. The data path is 0.32 ns longer, with one sg13g2_a22oi_1 left
 at 0.73 ns by the repair (``sram_clock.rst``).
+
+6 Sign-off runs
+===============
+
+The whole runs of the sign-off command are listed below. Setup is at the
+slow corner and hold at the fast corner, in the functional mode, with the
+command's own extraction.
+
+.. table:: Sign-off runs
+
+   ====== ========= ============ ========== ========= ======= ==== ======= ================
+   Run    Level     Layout       Setup (ns) Hold (ns) Verdict DRC  Minutes Record
+   ====== ========= ============ ========== ========= ======= ==== ======= ================
+   S1     dcu       02ca72c      +0.460     +0.077    FAIL    0    26.7    signoff_1.rst
+   S2     dcu       a425d5f      +0.803     +0.070    PASS    0    23.1    signoff_2.rst
+   S3     dcu       c605399      +0.343     +0.069    PASS    0    25.4    signoff_2.rst
+   E1     dcu_eco   ECO of S3    +0.098     +0.117    PASS    0    27.9    eco.rst
+   ====== ========= ============ ========== ========= ======= ==== ======= ================
+
+S1 failed on configuration items only (``signoff_1.rst``). S2 ran on the
+layout of run 6 in a separate checkout, S3 on that of run 11, which is
+the present flow. S3's figures are those of ``signoff.csv`` and of the
+README's target table. E1 is the kit-update ECO of the S3 layout.
