@@ -1,0 +1,50 @@
+.. ======================================================================
+.. own_checks.rst    The project's own checks and their failures
+.. ======================================================================
+
+=================
+Own checks
+=================
+
+The project's own scripts cover what the sign-off command does not
+measure. Each was run once on a damaged input and failed, and each passed
+on the layout of commit c605399 (the ECO checks on its ECO). The damaged
+inputs were made in build folders and are not kept.
+
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - Check
+     - Target
+     - Damaged input and what it printed
+     - Result on the signed-off layout
+   * - ``scripts/check_floorplan.tcl``
+     - Utilization, halos, pin sides, macro orientations, chains, routing layers
+     - Bank 0 turned to R0, input queue moved 10 um, one scan input cut: 5 checks failed, exit 1
+     - 76 checks passed
+   * - ``flow/placement_checks.tcl``
+     - No unconstrained endpoint, no constraint matching nothing, legal macros, supplies joined
+     - Each case fired once, on an earlier netlist and in a damaged session
+     - Passed in every flow run
+   * - ``scripts/check_insertion.tcl``
+     - Core clock insertion at most 2.7 ns to every sink, SRAM lead at least 0.7 ns
+     - Limit set to 2.0 ns: ``FAIL core_clk insertion delay 2.071 ns``
+     - 2.138 ns core, 1.165 ns hclk, SRAM leads 0.905 to 1.150 ns
+   * - ``make scan-shift``
+     - Every chain flushes a random pattern at 25 MHz
+     - Two links swapped: ``FAULT: chain 2 ends at scan_out[5]``; one link cut: 469 flops on no chain, exit 2
+     - 7 x 869 and 103 flops, ``SCAN SHIFT PASS``
+   * - ``make xprop``
+     - No control output unknown after both resets, four-state
+     - Reset of the ``shot_out_valid`` flop removed: ``shot_out_valid x FAIL``
+     - Every output 0 or 1, ``XPROP PASS``
+   * - ``make eco-checks``
+     - At least 95% at frozen locations, no banned instance
+     - One buf_1 and one dlygate4sd3_1 put in: ``FAIL banned instances 2``; 3,767 cells shifted: ``FAIL kept share 93.63%``
+     - 100.00% kept, 0 banned
+
+The four-state check also found, on the first placed netlist, that every
+``scan_out`` bit stayed unknown after reset, because each chain ended on
+a flop without reset. The chain stitching now ends each chain on a flop
+with a reset, and the check passes with ``scan_out`` at 0.
