@@ -233,7 +233,11 @@ Every register group with an enable is clocked through an integrated clock
 gate (sg13g2_slgcp_1) whose test enable is ``scan_en``. A queue's clock runs
 while a write, a memory read, the capture cycle after a read or an output
 handshake is due, and stops only when the queue is empty with every stage
-settled.
+settled. This follows the gating of idle buffers in section 4.10 of
+"Design and Analysis of Low-Power Adaptive Arbitration Based
+Network-on-Chip for Efficient SoC Communication", in which a FIFO's clock
+runs only during a read or a write, extended by the capture cycle that an
+SRAM's registered read needs.
 
 4 Timing budgets
 ================
