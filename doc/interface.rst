@@ -249,7 +249,10 @@ The host port is an AHB-Lite slave. Only 32-bit transfers
 takes place when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high
 at a rising edge of ``hclk``. IDLE and BUSY transfers get a zero-wait OKAY.
 Every transfer to a core-domain address is performed one at a time through
-the clock-domain bridge, with wait states until it is done. An ERROR
+the clock-domain bridge, with wait states until it is done.
+``ahb_hrdata`` changes only at the end of a read that completes with OKAY,
+and holds that read's data through later writes, ERROR responses and idle
+cycles. A fabric reset sets it to 0. An ERROR
 response takes the two cycles that AHB-Lite requires, and the transfer has
 no effect. A transfer gets ERROR when:
 

@@ -670,6 +670,16 @@ module dcu_tb;
         end
     end
 
+    // ahb_hrdata changes only at the end of a read with OKAY, and a
+    // fabric reset clears it.
+    logic [31:0] hrdata_hold;
+    bit          hrdata_known;
+
+    always @(negedge hresetn) begin
+        hrdata_hold  = '0;
+        hrdata_known = 1'b1;
+    end
+
     task automatic bus_idle();
         ahb_hsel   = 1'b0;
         ahb_htrans = 2'b00;
@@ -727,6 +737,12 @@ module dcu_tb;
                     bus_resp[d]    = resp;
                     bus_rdata[d]   = rdata;
                     bus_waits[d]   = waits;
+                    if (bus_sel[d] && bus_trans[d][1] && !bus_write[d] && resp === 1'b0) begin
+                        hrdata_hold  = rdata;
+                        hrdata_known = 1'b1;
+                    end else if (hrdata_known && rdata !== hrdata_hold) begin
+                        fail($sformatf("ahb_hrdata changed to 0x%08h without a read (0x%04h)", rdata, bus_addr[d]));
+                    end
                 end
                 waits = 0;
                 if (a < bus_count) begin
