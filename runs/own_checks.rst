@@ -48,3 +48,11 @@ The four-state check also found, on the first placed netlist, that every
 ``scan_out`` bit stayed unknown after reset, because each chain ended on
 a flop without reset. The chain stitching now ends each chain on a flop
 with a reset, and the check passes with ``scan_out`` at 0.
+
+The bench's check that ``ahb_hrdata`` holds the last read's data failed
+once, in the sign-off command's coverage build of ``test=core_reset``
+only. The bench's clock-gate model held a glitch of the gate enable in
+the low phase of ``hclk``, so the read-data register took one extra
+clock. The model is now a latch process, which settles as the cell does,
+and the bench, coverage, mutant and gate-simulation checks all passed
+again afterwards.

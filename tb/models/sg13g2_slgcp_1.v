@@ -15,7 +15,10 @@ module sg13g2_slgcp_1 (
 
     reg enable_latched;
 
-    always @(CLK or GATE or SCE)
+    // A latch process, so that the simulator settles the enable after a
+    // glitch in the low phase of the clock as the cell does. A plain
+    // event list kept the glitch's value in one build.
+    always_latch
         if (!CLK)
             enable_latched = GATE | SCE;
 
