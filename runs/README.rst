@@ -137,9 +137,12 @@ command's own extraction.
    S2     dcu       a425d5f      +0.803     +0.070    PASS    0    23.1    signoff_2.rst
    S3     dcu       c605399      +0.343     +0.069    PASS    0    25.4    signoff_2.rst
    E1     dcu_eco   ECO of S3    +0.098     +0.117    PASS    0    27.9    eco.rst
+   S4     dcu       c605399      +0.343     +0.069    PASS    0    22.2    signoff_2.rst
    ====== ========= ============ ========== ========= ======= ==== ======= ================
 
 S1 failed on configuration items only (``signoff_1.rst``). S2 ran on the
 layout of run 6 in a separate checkout, S3 on that of run 11, which is
 the present flow. S3's figures are those of ``signoff.csv`` and of the
-README's target table. E1 is the kit-update ECO of the S3 layout.
+README's target table. E1 is the kit-update ECO of the S3 layout. S4
+repeated S3 with the bench of commit 6acd43e (the ``ahb_hrdata`` hold
+check and the latch-process clock-gate model) and gave the same figures.
