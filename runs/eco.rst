@@ -63,3 +63,7 @@ Its DRC with the extra rules, LVS, antenna, power, IR drop (0.04%),
 equivalence and bench checks all passed. The setup margin of 0.098 ns is
 small. The ECO's own timing reads about 85 ps more pessimistic than the
 sign-off's, and its hold buffers cost about 12 ps of setup.
+
+After the bench changes of commit 6acd43e, the bench, gate-simulation
+and power checks of the ECO level were run again alone
+(``--only bench,gatesim,power``), and all three passed.
