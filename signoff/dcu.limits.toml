@@ -79,3 +79,9 @@ max    = 4.0
 [[goal]]
 figure = "bench_empty_latency_cycles"
 max    = 28
+
+# outline: 1.4:1 at 54% starting utilization of the frozen RTL's
+# synthesized cells and the eight macros
+[[goal]]
+figure = "die_area_um2"
+max    = 3138400
