@@ -18,13 +18,12 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125
 # Wires from the technology, in place of the library's wire load model
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-# The kit update bans the delay cells and the smallest buffer and
-# inverter, so the frozen netlist is built without them. The design has
-# no latch or three-state net, scan flops come from the swap after the
-# floorplan, and the layout platform bars sg13g2_dfrbp_2.
+# Every cell of the installed kit is open to synthesis but these. The
+# design has no latch or three-state net, so those cells are barred to
+# keep them out of the netlist. Scan flops come from the swap after the
+# floorplan, and the layout platform bars sg13g2_dfrbp_2 and the hold
+# cell.
 set_dont_use {
-    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-    sg13g2_buf_1 sg13g2_inv_1
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold
     sg13g2_sdf*

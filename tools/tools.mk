@@ -71,13 +71,17 @@ FLOW = $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
+# The flow's first stage is run again only when the netlist or its SDC
+# differs in content, since -o hides their dates from the flow.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || { cp $< $@ && rm -f $(FLOW_RESULTS)/1_synth.odb; }
+	touch $@
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || { cp $< $@ && rm -f $(FLOW_RESULTS)/1_synth.odb; }
+	touch $@
 
 # make flow-floorplan, flow-place, flow-cts, flow-route, flow-finish ...
 flow-%: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
