@@ -9,6 +9,8 @@
 # the registers around the queues wait behind a buffer more, so that
 # every macro is clocked well before the flops around it, which meets
 # the macros' input hold without delay cells.
+source [file join [file dirname [info script]] cell_padding.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]

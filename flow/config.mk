@@ -43,12 +43,10 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_ty
 
 export CORNERS = slow fast
 
-# The design never uses the smallest buffer and inverter or the delay
-# cells, which the kit update bans. With none placed, the update has
-# nothing to grow in place and no neighbour has to move (DR-10).
-export DONT_USE_CELLS = sg13g2_buf_1 sg13g2_inv_1 \
-                        sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-export MIN_BUF_CELL_AND_PORTS = sg13g2_buf_2 A X
+# The flow takes every cell of the installed kit but those that the
+# platform bars. The kit update will ban the delay cells and the smallest
+# buffer and inverter, so the layout leaves room for their replacements
+# (cell_padding.tcl) instead of avoiding them.
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -79,6 +77,7 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_place.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/placement_checks.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/cell_padding.tcl
 
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2

@@ -11,3 +11,7 @@ set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.10
+
+# The repair at global routing legalizes again, so the room beside the
+# smallest cells is kept there too.
+source [file join [file dirname [info script]] cell_padding.tcl]

@@ -5,6 +5,7 @@
 # This runs after the stock macro placer, which stops on placement
 # blockages and on fixed cells beside fixed macros.
 source [file join [file dirname [info script]] sram_macros.tcl]
+source [file join [file dirname [info script]] cell_padding.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -172,12 +173,13 @@ proc place_at_pins {macro rows cells} {
   foreach entry [lsort -integer -index 1 $cells] {
     lassign $entry inst x
     set width [[$inst getMaster] getWidth]
-    set want  [expr {min(max($x - $width / 2, $left), $right - $width)}]
+    set room  [expr {[[$inst getMaster] getName] in $::padded_masters ? $site : 0}]
+    set want  [expr {min(max($x - $width / 2, $left), $right - $width - $room)}]
     set want  [expr {$origin + (($want - $origin) / $site) * $site}]
     set best  ""
     for {set r 0} {$r < [llength $rows]} {incr r} {
       set at [expr {max([lindex $cursor $r], $want)}]
-      if {$at + $width > $right} {
+      if {$at + $width + $room > $right} {
         continue
       }
       set cost [expr {abs($at - $want) + 4 * $r * $height}]
@@ -193,7 +195,7 @@ proc place_at_pins {macro rows cells} {
     $inst setOrient [$row getOrient]
     $inst setLocation $at [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM
-    lset cursor $r [expr {$at + $width}]
+    lset cursor $r [expr {$at + $width + $room}]
     incr count
   }
   return $count

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 # The stock floorplan step repairs timing before any step has read the
-# flow's dont_use list, and would bring in the banned smallest cells.
+# flow's dont_use list, and would bring in the cells that the platform bars.
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Settings of the layout tool's own, which the database keeps for every

@@ -35,7 +35,7 @@ foreach line [split $text \n] {
   }
 }
 foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_PLACE_HALO MIN_ROUTING_LAYER
-              MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V DONT_USE_CELLS SRAM_MACROS} {
+              MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V SRAM_MACROS PRE_DETAIL_PLACE_TCL} {
   if {![info exists settings($name)]} {
     check 0 "flow setting $name is given"
     set settings($name) ""
@@ -49,8 +49,13 @@ check [expr {$settings(IO_PLACER_H) in $signal_layers && $settings(IO_PLACER_V) 
   "pins on $settings(IO_PLACER_H) and $settings(IO_PLACER_V)"
 set ::tie_cells {sg13g2_tiehi sg13g2_tielo}
 set banned {sg13g2_buf_1 sg13g2_inv_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+if {![info exists settings(DONT_USE_CELLS)]} {
+  set settings(DONT_USE_CELLS) ""
+}
 set listed [lmap cell $banned {expr {$cell in $settings(DONT_USE_CELLS)}}]
-check [expr {0 ni $listed}] "smallest buffer, inverter and delay cells are dont_use"
+check [expr {1 ni $listed}] "smallest buffer, inverter and delay cells stay open to the flow"
+check [string match *cell_padding.tcl $settings(PRE_DETAIL_PLACE_TCL)] \
+  "room beside the smallest buffer and inverter at detailed placement"
 
 # ======================================================================
 # Design
