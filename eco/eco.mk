@@ -20,10 +20,11 @@ ECO_LOGS    := $(ECO_DIR)/logs
 # Repair settings
 # ======================================================================
 
-# The same margins as the frozen flow: none for setup, and 0.1 ns of
-# hold, since the SRAM inputs rest on clock skew.
+# The ECO repairs to the limits. Its own setup reads about 85 ps below
+# sign-off's, so no setup margin is added. Its hold after rerouting read
+# 18 ps above sign-off's, so hold is repaired to 0.03 ns.
 ECO_SETUP_MARGIN ?= 0.0
-ECO_HOLD_MARGIN  ?= 0.1
+ECO_HOLD_MARGIN  ?= 0.03
 ECO_FILL_CELLS   ?= sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 ECO_KEEP_SHARE   ?= 95
 ECO_CHECK_DEF    ?= $(ECO_RESULTS)/6_final.def

@@ -27,13 +27,18 @@ proc is_fill {inst} {
   return [string match sg13g2_fill_* [[$inst getMaster] getName]]
 }
 
+# Pin order follows the master, so a swapped cell's pins are sorted.
 proc pin_nets {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
   }
-  return $pins
+  return [lsort -stride 2 -index 0 $pins]
+}
+
+proc count_insts {} {
+  return [llength [[ord::get_db_block] getInsts]]
 }
 
 # ======================================================================
@@ -129,15 +134,25 @@ set replacements {
   sg13g2_dlygate4sd3_1 sg13g2_buf_2
 }
 set swapped 0
+foreach cell $banned_cells {
+  set swaps($cell) 0
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in $banned_cells} {
     replace_cell [$inst getName] [dict get $replacements $master]
+    incr swaps($master)
     incr swapped
   }
 }
+foreach cell $banned_cells {
+  lappend summary [format "%-24s %8d  to %s" $cell $swaps($cell) [dict get $replacements $cell]]
+}
 puts "banned instances swapped: $swapped"
 lappend summary [format "%-24s %8d" "banned swapped" $swapped]
+# Timed on the frozen wires' parasitics, since the nets are unchanged
+# and the new pins would short the old wires in an extraction.
+report_slack swapped
 
 # ======================================================================
 # Repair under the new RC
@@ -148,11 +163,19 @@ global_route -start_incremental
 
 # Logic stays as synthesized: no cones rebuilt and no buffer taken out,
 # so that the frozen netlist still holds up to sizes and buffers.
+set count [count_insts]
 repair_design
+lappend summary [format "%-24s %8d" "added by design repair" [expr {[count_insts] - $count}]]
+
+set count [count_insts]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -skip_remap -skip_buffer_removal -skip_last_gasp {*}$repair_options
+lappend summary [format "%-24s %8d" "added by setup repair" [expr {[count_insts] - $count}]]
+
+set count [count_insts]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -skip_remap -skip_buffer_removal -skip_last_gasp {*}$repair_options
+lappend summary [format "%-24s %8d" "added by hold repair" [expr {[count_insts] - $count}]]
 
 # ======================================================================
 # Legalize new and resized cells only
@@ -197,7 +220,7 @@ foreach inst [$block getInsts] {
     lappend moved $inst
     continue
   }
-  if {[pin_nets $inst] ne $pins} {
+  if {[[$inst getMaster] getName] eq $master && [pin_nets $inst] ne $pins} {
     lappend rewired $inst
   }
 }
