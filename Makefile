@@ -90,9 +90,13 @@ signoff-run:
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 
 insertion:
-	CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
 		$(LAYOUT_TOOL) -exit -no_splash -no_init scripts/check_insertion.tcl \
-		> $(BUILD)/check_insertion.log 2>&1; status=$$?; tail -20 $(BUILD)/check_insertion.log; exit $$status
+		> $(BUILD)/check_insertion_$$corner.log 2>&1; status=$$?; \
+		grep -v '^\[INFO\|^read ' $(BUILD)/check_insertion_$$corner.log | sed -n '/^corner /,$$p'; \
+		test $$status -eq 0 || exit $$status; \
+	done
 
 own-checks: flow-finish
 	$(MAKE) insertion

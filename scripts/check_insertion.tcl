@@ -13,6 +13,7 @@ set spef     [setting CHECK_SPEF ""]
 set sdc      [setting CHECK_SDC $root/constraints/dcu_func.sdc]
 set limit    [setting INSERTION_LIMIT_NS 2.7]
 set lead     [setting SRAM_LEAD_NS 0.7]
+set corner   [setting CHECK_CORNER slow]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams    {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
@@ -28,17 +29,29 @@ proc check {ok text} {
 }
 
 # ======================================================================
-# Design at the slow corner
+# Design at one corner
 # ======================================================================
+
+# One corner a session, so that no view mixes the corners' delays
+set corner_libs {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $corner_libs $corner]} {
+  puts "FAIL  unknown corner $corner"
+  exit 1
+}
+lassign [dict get $corner_libs $corner] cell_corner sram_corner
+puts "corner $corner"
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach sram $srams {
   read_lef $sram_dir/lef/$sram.lef
 }
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach sram $srams {
-  read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty $sram_dir/lib/${sram}_$sram_corner.lib
 }
 read_def $def_file
 
@@ -65,12 +78,22 @@ foreach pin $pins {
   if {[get_property $pin direction] ne "input"} {
     continue
   }
+  set cell [get_cells -of_objects $pin]
+  set register [expr {[get_property $cell is_memory] != 1 && [get_property $cell is_macro] != 1 &&
+                      [llength [get_pins -of_objects $cell -filter "name == Q"]] > 0}]
   foreach clock [get_property $pin clocks] {
     set name [get_name $clock]
     set arrival [get_property $pin arrival_max_rise]
     lappend sinks($name) [list [get_full_name $pin] $arrival]
+    if {$register} {
+      lappend registers($name) $arrival
+    }
     set clock_arrival([get_full_name $pin]) $arrival
   }
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 foreach name {core_clk hclk} {
@@ -81,8 +104,15 @@ foreach name {core_clk hclk} {
   set sorted [lsort -real -index 1 $sinks($name)]
   lassign [lindex $sorted 0] early_pin early
   lassign [lindex $sorted end] late_pin late
-  puts [format "%-9s %5d clock pins, insertion %.3f to %.3f ns" $name [llength $sorted] $early $late]
+  set all_mean [mean [lmap sink $sorted {lindex $sink 1}]]
+  puts [format "%-9s %5d clock pins, insertion %.3f to %.3f ns, mean %.3f ns" \
+    $name [llength $sorted] $early $late $all_mean]
   puts [format "          latest %s" $late_pin]
+  if {![info exists registers($name)]} {
+    check 0 "$name reaches no register"
+  } else {
+    puts [format "          %d registers, mean arrival %.3f ns" [llength $registers($name)] [mean $registers($name)]]
+  }
   check [expr {$late <= $limit}] [format "%s insertion delay %.3f ns, limit %.2f ns" $name $late $limit]
 }
 
@@ -92,7 +122,8 @@ foreach name {core_clk hclk} {
 
 # The flops around a macro launch into its inputs or capture its
 # outputs. Each macro clock pin must come at least the lead before the
-# earliest of them.
+# earliest of them. The lead is a slow-corner figure, so the fast corner
+# only reports it.
 foreach inst [get_cells -hierarchical -filter "is_memory == 1 || is_macro == 1" *] {
   set name [get_full_name $inst]
   set clock_pins {}
@@ -133,9 +164,10 @@ foreach inst [get_cells -hierarchical -filter "is_memory == 1 || is_macro == 1" 
     continue
   }
   set flop_early [tcl::mathfunc::min {*}$flop_arrivals]
-  check [expr {$flop_early - $macro_late >= $lead}] \
+  check [expr {$corner ne "slow" || $flop_early - $macro_late >= $lead}] \
     [format "%s clocked at %.3f ns, %.3f ns before its %d flops (first at %.3f), lead %.2f ns" \
-      $name $macro_late [expr {$flop_early - $macro_late}] [llength $flop_arrivals] $flop_early $lead]
+      $name $macro_late [expr {$flop_early - $macro_late}] [llength $flop_arrivals] $flop_early \
+      [expr {$corner eq "slow" ? $lead : 0.0}]]
 }
 
 # ======================================================================
@@ -143,7 +175,7 @@ foreach inst [get_cells -hierarchical -filter "is_memory == 1 || is_macro == 1" 
 # ======================================================================
 
 if {$::failures > 0} {
-  puts "check_insertion: $::failures checks failed"
+  puts "check_insertion: $::failures checks failed at the $corner corner"
   exit 1
 }
-puts "check_insertion: all checks passed"
+puts "check_insertion: all checks passed at the $corner corner"
