@@ -6,11 +6,14 @@
 Echinus-DCU Design Review
 ==============================
 
-The plan was read against the requirements by reviewers who had no part in
-it, each working concrete cases through it. The faults they could show are
-listed below with the fix taken and the test or run that covers it. The
-second table holds the cases of a later review of the plan and the
-requirements.
+The plan was read against the requirements, and concrete cases were
+worked through it step by step: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and
+power plans and the design's own hazards. Each fault that a case could
+show is listed below with the fix taken and the test or run that covers
+it. The second table holds the cases of a later reading of the plan and
+the requirements, and the third those of a reading of the repository as
+a hand-off.
 
 1 First review
 ==============

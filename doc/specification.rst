@@ -105,6 +105,17 @@ low halves of the 31 thresholds beside short compares of the jump length's
 high bits, then selects the lowest match. The next shot's elapsed time,
 ``DWELL`` plus ``SETTLE``, is added in its own cycle 1.
 
+1.5 Size
+--------
+
+The first estimate of about 32,000 placed instances was corrected by
+trial synthesis at each accepted section count (``runs/trial_synthesis.rst``).
+At the built value of two sections per axis the planned size is about
+48,000 synthesized cells and about 59,000 placed instances. The
+multipliers of the distortion and lag units and the register-held tables
+are larger than the first estimate allowed, and the layout adds clock,
+hold and repair buffers.
+
 2 Memories
 ==========
 
@@ -152,8 +163,8 @@ no logic in front of it.
 The macros' input hold times reach 0.95 to 1.00 ns on ``DIN`` and ``BM``
 and 0.80 to 0.90 ns on ``ADDR`` at the slow corner. A launching flop's
 clock-to-output is about 0.4 ns, so every input would miss hold by about
-0.6 ns at zero skew. Delay cells are not used, because the kit update bans
-them. The clock pins of the macros are instead reached at least 0.7 ns
+0.6 ns at zero skew. Delay cells would meet it only until the kit update
+bans them, so the clock pins of the macros are reached at least 0.7 ns
 before the flops around them, which leaves about 0.1 ns of hold margin and
 raises the read margin to 1.35 ns. The input paths into the macros keep
 several nanoseconds of setup slack at that skew.
