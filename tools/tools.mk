@@ -110,6 +110,26 @@ sim:
 	cd $(ROOT) && $(SIM) sim $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) \
 		--top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
 
+# Workload and latency runs at the section counts that the build does not
+# use. DCU_LAG_SECTIONS sets both the RTL top and the bench's reference.
+RATE_COUNTS ?= 3 4
+RATE_RUNS   := workload latency
+RATE_DIR    ?= $(BUILD)/rate_sections
+
+.PHONY: rate-sections
+rate-sections:
+	mkdir -p $(RATE_DIR)
+	cd $(ROOT) && for count in $(RATE_COUNTS); do \
+		for run in $(RATE_RUNS); do \
+			log=$(RATE_DIR)/lag$${count}_$$run.log; \
+			$(SIM) sim $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) \
+				--top $(BENCH_TOP) --seed $(SIM_SEED) -D DCU_LAG_SECTIONS=$$count +test=$$run \
+				--threads $(THREADS) --build-threads $(THREADS) > $$log 2>&1; \
+			echo "Simulator exit code $$?" >> $$log; \
+		done; \
+	done
+	python3 $(ROOT)/scripts/check_rate.py $(RATE_DIR) $(RATE_COUNTS)
+
 # ======================================================================
 # Equivalence: eqcheck
 # ======================================================================
