@@ -76,7 +76,7 @@ floorplan-check: $(PLACED_DEF)
 # Continuous integration
 # ======================================================================
 
-ci: model-test bench place equiv-placed early early-eco floorplan-check
+ci: model-test bench rate-sections place equiv-placed early early-eco floorplan-check
 
 # ======================================================================
 # Sign-off

@@ -4,7 +4,13 @@
 
 package dcu_ref_pkg;
 
+    // Section count of the build, 2 unless the bench is compiled with
+    // DCU_LAG_SECTIONS, which also sets the count of the RTL under test.
+`ifdef DCU_LAG_SECTIONS
+    localparam int LAG_SECTIONS = `DCU_LAG_SECTIONS;
+`else
     localparam int LAG_SECTIONS = 2;
+`endif
 
     // ------------------------------------------------------------------
     // Tables as the host has written them

@@ -80,7 +80,15 @@ module dcu_tb;
 
     assign ahb_hready = hready_hold_low ? 1'b0 : ahb_hreadyout;
 
+    // The count is passed down only when it is set, because a netlist
+    // under test has no parameter left to take it.
+`ifdef DCU_LAG_SECTIONS
+    initial $display("lag sections %0d, reference %0d", dut.LAG_SECTIONS, LAG_SECTIONS);
+
+    echinus_dcu #(.LAG_SECTIONS(LAG_SECTIONS)) dut (
+`else
     echinus_dcu dut (
+`endif
         .core_clk       (core_clk),
         .core_rst_n     (core_rst_n),
         .shot_in_valid  (shot_in_valid),
