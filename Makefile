@@ -115,8 +115,9 @@ signoff: flow-finish
 	$(MAKE) eco-checks
 	$(MAKE) handoff
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen and ECO layouts
-handoff: views eco-views
+# DEF, GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen and ECO
+# layouts, with their sums, and the SDC read back on the views alone
+handoff: handoff-check
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/placed $(BUILD)/signoff

@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------
+# check_handoff_sdc.tcl    Hand-off SDC read back on the hand-off views
+# ----------------------------------------------------------------------
+
+set top    $::env(CHECK_TOP)
+set mode   $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set sdc    $::env(CHECK_SDC)
+
+set ::failures 0
+proc failed {text} {
+  puts "FAIL  $text"
+  incr ::failures
+}
+
+# Output of a command, which must not raise an error
+proc captured {command} {
+  sta::redirect_string_begin
+  set status [catch {uplevel #0 $command} result]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$status} {
+    failed "[lindex $command 0]: $result"
+  }
+  return $text
+}
+
+proc warnings {text} {
+  lmap line [split $text \n] { if {![regexp {^(Warning|Error)} $line]} continue; set line }
+}
+
+# ======================================================================
+# Hand-off netlist, the kit's Liberty and the parasitics
+# ======================================================================
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design $top
+
+# The netlist leaves out the antenna diodes, whose pins the parasitics
+# still name. Any other name that the netlist lacks fails.
+set diodes 0
+foreach line [warnings [captured [list read_spef $::env(CHECK_SPEF)]]] {
+  if {[regexp {(net|instance) ANTENNA_\d+(:\w+)? not found} $line]} {
+    incr diodes
+  } else {
+    failed "parasitics: $line"
+  }
+}
+
+# ======================================================================
+# Constraints
+# ======================================================================
+
+# The file may read no other file and no setting of the environment.
+set ::outside {}
+proc sourced {command operation} {
+  set path [lindex $command end]
+  if {[file normalize $path] ne [file normalize $::sdc]} {
+    lappend ::outside "sources $path"
+  }
+}
+proc environment {array name operation} {
+  lappend ::outside "reads env($name)"
+}
+trace add execution source enter sourced
+trace add variable ::env read environment
+
+# Every warning fails, among them each get_ports, get_pins, get_cells or
+# get_clocks that matches nothing.
+foreach line [warnings [captured [list read_sdc $sdc]]] {
+  failed "constraints: $line"
+}
+trace remove execution source enter sourced
+trace remove variable ::env read environment
+foreach access [lsort -unique $::outside] {
+  failed "constraints: $access"
+}
+
+# Routed clocks, timed through the tree
+if {![llength [all_clocks]]} {
+  failed "constraints: no clock"
+}
+foreach clock [all_clocks] {
+  if {![$clock is_propagated]} {
+    failed "constraints: clock [get_name $clock] is ideal"
+  }
+}
+
+# Every port and endpoint is constrained.
+set unchecked [captured [list check_setup -verbose -no_input_delay -no_output_delay \
+  -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]]
+foreach line [split [string trim $unchecked] \n] {
+  if {[string trim $line] ne ""} {
+    failed "check_setup: $line"
+  }
+}
+
+# ======================================================================
+# Worst slack
+# ======================================================================
+
+foreach side {max min} {
+  set text [captured [list report_worst_slack -$side -digits 4]]
+  if {![regexp "worst slack $side (-?\[0-9\]+\\.\[0-9\]+)" $text -> slack($side)]} {
+    failed "no worst $side slack in: [string trim $text]"
+    set slack($side) unknown
+  }
+}
+
+puts [format "handoff %s %s: setup %s ns, hold %s ns, %d antenna diode warnings" \
+  $mode $corner $slack(max) $slack(min) $diodes]
+if {$::failures} {
+  puts "FAIL  $mode $corner: $::failures failures"
+  exit 1
+}
+exit 0
