@@ -85,6 +85,12 @@ export IO_PLACER_V = Metal2
 # Scan enable and reset trees by location, ahead of the repair
 export PRE_RESIZE_TCL = $(FLOW_DIR)/fanout_trees.tcl
 
+# The repair keeps 60% of the library's 2.5 ns slew limit in hand. Left
+# at the limit, it kept long lag loop nets on small drivers (0.21 pF on
+# an sg13g2_inv_2 at 0.67 ns, 0.23 pF on an sg13g2_nand2_2 at 1.12 ns),
+# whose delay the kit update's 10% more wire capacitance would stretch.
+export SLEW_MARGIN = 60
+
 # Placement picture, drawn by the open tool from the placed DEF
 export PICTURE_EXE ?= openroad
 export PICTURE_TCL  = $(FLOW_DIR)/placement_picture.tcl
