@@ -30,6 +30,17 @@ VIEWS_LIBS_slow := $(call views_libs,slow_1p08V_125C,slow_1p08V_125C)
 VIEWS_LIBS_typ  := $(call views_libs,typ_1p20V_25C,typ_1p20V_25C)
 VIEWS_LIBS_fast := $(call views_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
+# Extraction rules of each corner: maximum RC at slow and minimum at
+# fast, as sign-off takes them from the nominal rules
+VIEWS_RC_FACTOR_slow := 1.12
+VIEWS_RC_FACTOR_typ  := 1.00
+VIEWS_RC_FACTOR_fast := 0.88
+
+.PRECIOUS: $(VIEWS_WORK)/rules_%.rules
+$(VIEWS_WORK)/rules_%.rules: $(VIEWS_RULES) $(VIEWS_FLOW_DIR)/corner_rules.tcl
+	mkdir -p $(@D)
+	tclsh $(VIEWS_FLOW_DIR)/corner_rules.tcl $< $(VIEWS_RC_FACTOR_$*) $@
+
 # Typical parasitics serve the typical model only.
 views_spef = $(if $(filter typ,$(1)),$(VIEWS_WORK)/$(TOP)_typ.spef,$(VIEWS_DIR)/$(TOP)_$(1).spef)
 
@@ -80,10 +91,10 @@ $(VIEWS_WORK)/func_views.sdc: $(ROOT)/constraints/dcu_func.sdc
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_WORK)/func_views.sdc $(VIEWS_TCL)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_WORK)/func_views.sdc $(VIEWS_TCL) $(VIEWS_WORK)/rules_%.rules
 	VIEWS_NAME=$(TOP) VIEWS_CORNER=$* VIEWS_THREADS=$(THREADS) VIEWS_DB=$< \
 	VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SDC=$(VIEWS_WORK)/func_views.sdc \
-	VIEWS_RC=$(VIEWS_RC) VIEWS_RULES=$(VIEWS_RULES) \
+	VIEWS_RC=$(VIEWS_RC) VIEWS_RULES=$(VIEWS_WORK)/rules_$*.rules \
 	VIEWS_SPEF=$(call views_spef,$*) VIEWS_LIB=$@ \
 		$(VIEWS_RUN) > $(VIEWS_WORK)/$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
 

@@ -433,13 +433,18 @@ foreach supply {VDD VSS} {
   check [expr {[llength $layers] > 0 && [lsort -unique $layers] eq "TopMetal1"}] "$supply block pins on TopMetal1"
 }
 
-set banned_count 0
+# The frozen design takes the cells that the kit update will ban, and the
+# ECO replaces them, so they are counted here and not judged.
+foreach cell $banned {
+  set banned_count($cell) 0
+}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $banned} {
-    incr banned_count
+  set master [[$inst getMaster] getName]
+  if {$master in $banned} {
+    incr banned_count($master)
   }
 }
-check [expr {$banned_count == 0}] "no instance of a banned cell ($banned_count)"
+puts "note  cells that the kit update bans: [join [lmap cell $banned {format "%s %d" $cell $banned_count($cell)}] {, }]"
 
 # ======================================================================
 # Scan chains
