@@ -262,7 +262,9 @@ lappend summary [format "%-24s %8.2f" "kept share (%)" [expr {100.0 * $kept / $f
 # ======================================================================
 
 global_route -end_incremental
+set count [count_insts]
 detailed_route -output_drc $work_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+lappend summary [format "%-24s %8d" "antenna diodes added" [expr {[count_insts] - $count}]]
 set antenna_violations [check_antennas -report_file $work_dir/antenna.rpt]
 lappend summary [format "%-24s %8d" "antenna violations" $antenna_violations]
 
