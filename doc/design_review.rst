@@ -90,8 +90,7 @@ The first review found the faults below.
      - Each section has its own multipliers, and nothing in the loop is
        shared.
      - Bench run ``test=workload`` (figure ``cycles_per_shot``) at the
-       built value of 2. Values 3 and 4 were run only in a unit testbench
-       that is not kept
+       built value of 2, and ``make rate-sections`` at 3 and 4 (R-3)
    * - DR-9
      - Every macro input misses hold by about 0.6 ns at zero skew, and delay
        cells will be banned.
@@ -104,9 +103,11 @@ The first review found the faults below.
      - Delay cells and smallest buffers replaced in the kit update move more
        than 5% of the instances.
      - Serious
-     - The frozen design uses no delay cell, no ``sg13g2_buf_1`` and no
-       ``sg13g2_inv_1``.
-     - Banned-cell count in ``runs/README.rst``
+     - No delay cell at the macros, whose inputs meet hold by clock skew,
+       and a free site beside every ``sg13g2_buf_1`` and ``sg13g2_inv_1``
+       in the frozen placement (R-1).
+     - Banned-cell counts in ``runs/installed_cells.rst``, and the kept
+       share of the ECO run E2 (``runs/eco.rst``)
    * - DR-11
      - A 120 um residual channel less two halos is filled by capture flops
        and a multiplier.
@@ -174,3 +175,74 @@ requirements.
        cycles per shot.
      - Model tests, bench run ``test=pause`` (entries 3 to 6 edges apart,
        0 to 5 shots waiting)
+
+3 Hand-off review
+=================
+
+The landed repository was read as a hand-off to chip integration. The
+findings below were fixed as stated.
+
+.. list-table:: Hand-off review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - Synthesis and the flow barred the five cells that the kit update
+       bans, so the frozen layout held none of them and the ECO's swap,
+       delay-cell replacement and 95% rule were never exercised.
+     - Serious
+     - The frozen design uses every cell that the installed kit and flow
+       allow. Each sg13g2_buf_1 and sg13g2_inv_1 keeps a free site on its
+       right for the next drive, the SRAM inputs meet hold by clock skew,
+       and the repair keeps 60% of the slew limit in hand for the update's
+       wire capacitance.
+     - Sign-off run S6 (``runs/signoff_3.rst``), with the counts of the
+       five cells in ``runs/installed_cells.rst``, and the ECO run E2
+       (``runs/eco.rst``)
+   * - R-2
+     - The hand-off SDC sourced a file of the sign-off installation and
+       read the flow's variables, so chip integration would get no port
+       delays, or an error.
+     - Serious
+     - Each mode's hand-off SDC is generated from the routed session and
+       stands alone, with a reference pin at the mean register arrival of
+       each clock and every exception's reason. It is kept only if every
+       slack matches the source SDC's.
+     - ``make handoff-check``: a fresh timer session reads each SDC with
+       the hand-off netlist, Liberty and SPEF alone (``runs/handoff.rst``)
+   * - R-3
+     - The rate at three and four lag sections was measured only in a
+       unit testbench that was not kept.
+     - Moderate
+     - The bench builds at any count from 2 to 4 by one define, and
+       ``make rate-sections`` runs its workload and latency runs at 3 and
+       4 in CI.
+     - ``make rate-sections``: 4.000 cycles per shot and 24 cycles at both
+       counts
+   * - R-4
+     - The review record named reviewers of whom the project has no
+       record.
+     - Minor
+     - This document states what was done.
+     - Not testable
+   * - R-5
+     - The integration notes gave the 2.7 ns cap but not the block's
+       measured clock insertion.
+     - Minor
+     - Integration Notes, section 3, give the minimum, mean and maximum
+       insertion of both clocks at the slow and fast corners and the mean
+       register arrival.
+     - ``make insertion`` on the frozen layout
+   * - R-6
+     - The planned size stood at the first estimate of about 32,000
+       placed instances.
+     - Minor
+     - Design Specification, section 1.5, and the README give the size
+       that trial synthesis corrected: about 48,000 synthesized cells and
+       59,000 placed instances.
+     - ``runs/trial_synthesis.rst``

@@ -15,25 +15,45 @@ what the chip needs to place, power, clock and program it.
 
 The views below are written by ``make handoff`` from the routed
 databases, into ``build/views/`` for the frozen design and into
-``build/views_eco/`` for the kit-update ECO. The ECO's timing models and
-parasitics use the updated extraction rules.
+``build/views_eco/`` for the kit-update ECO. The ECO's timing models,
+parasitics and constraints are written with the updated placement RC and
+extraction rules. ``echinus_dcu.sha256`` in each folder holds the sums of
+all views, and ``make handoff`` prints them, so that a rebuild can be
+compared with the signed-off layouts (``runs/handoff.rst``).
 
 .. table:: Hand-off views
 
    ============================== ==================================================
    File                           Contents
    ============================== ==================================================
+   ``echinus_dcu.def``            Routed layout as DEF
    ``echinus_dcu.gds``            Layout with the kit's cells and macros merged
    ``echinus_dcu.lef``            Abstract: outline, pins, obstructions
    ``echinus_dcu_slow.lib``       Timing model at 1.08 V, 125 C
    ``echinus_dcu_typ.lib``        Timing model at 1.20 V, 25 C
    ``echinus_dcu_fast.lib``       Timing model at 1.32 V, -40 C
-   ``echinus_dcu.v``              Final netlist
+   ``echinus_dcu.v``              Final netlist, without fill and antenna diodes
    ``echinus_dcu_slow.spef``      Parasitics, maximum RC
    ``echinus_dcu_fast.spef``      Parasitics, minimum RC
    ``echinus_dcu_func.sdc``       Constraints of the functional mode
    ``echinus_dcu_shift.sdc``      Constraints of the scan-shift mode
+   ``echinus_dcu.sha256``         Sums of the files above
    ============================== ==================================================
+
+The kit's extraction rules hold one nominal model. The slow parasitics
+are extracted with its coupling and fringe capacitance times 1.12 and the
+fast ones times 0.88, which is how sign-off derives maximum and minimum
+RC. Each timing model is written in a session of its own from the
+parasitics of its corner (the typical model from the nominal rules). For
+the ECO views the nominal rules are those of the updated kit, with 10%
+more capacitance on Metal2 to Metal5.
+
+The SDC files stand alone: they need only the netlist, the kit's Liberty
+and the parasitics. Each port budget counts from a named register clock
+pin whose arrival lies at the mean register arrival of its clock, and
+every exception keeps its written reason. The netlist leaves out the
+antenna diodes that the DEF and SPEF hold, so a timer that reads the SPEF
+warns about their pins and loses about 1 ps of their load.
 
 2 Placement and power
 =====================
@@ -56,6 +76,26 @@ clock's insertion delay inside the block is at most 2.7 ns to every sink,
 which is the figure to which the pattern path and the DAC interface are
 balanced. The port budgets count from the mean clock arrival at the
 block's registers.
+
+The insertion delays measured on the frozen layout are given below, over
+every clock pin (registers, clock gates and macros) and over the
+registers alone. They come from ``make insertion`` on the routed layout
+of commit afeaa87 with the flow's own parasitics, one corner a session.
+
+.. table:: Clock insertion delay (ns)
+
+   ========== ======= ======== ======= ======= ==================
+   Clock      Corner  Minimum  Mean    Maximum Register mean
+   ========== ======= ======== ======= ======= ==================
+   core_clk   slow    0.472    1.845   2.082   1.884
+   core_clk   fast    0.209    0.806   0.906   0.822
+   hclk       slow    0.216    0.742   0.883   0.757
+   hclk       fast    0.090    0.317   0.379   0.323
+   ========== ======= ======== ======= ======= ==================
+
+The minimum belongs to the SRAM clock pins, which are clocked at least
+0.7 ns before their neighbouring flops at the slow corner to meet the
+macros' input hold.
 
 ``core_rst_n`` may be asserted and released at any time and is
 synchronized inside. ``hresetn`` must be released synchronously to

@@ -278,9 +278,11 @@ net delays carry a 5% derate early and late.
 
 The outline is a rectangle of 1.4:1 with the long side west to east.
 Utilization is the area of the synthesized cells and macros over the core
-area and starts at 54%. The synthesized cells take 718,765 um2 and the
-macros 921,480 um2, so the core is 2062.08 x 1474.20 um (3.04 mm2, whole
-sites and rows) and the die, with a 12 um margin, 2086.08 x 1504.44 um. The macros follow the data flow: the input queue
+area and starts at 54%. The synthesized cells take 700,861 um2 and the
+macros 921,480 um2, so the core is 2051.04 x 1466.64 um (3.01 mm2, whole
+sites and rows) and the die, with a margin of 12 um beside the core and
+15.12 um above and below it, 2075.04 x 1496.88 um (3,106,060 um2). The
+macros follow the data flow: the input queue
 pair along the north edge at its west end in R0, the output queue pair along
 the south edge at its east end in MX, and the four residual banks as a 2 x 2
 cluster at the core's centre, the upper pair in R0 and the lower pair in MX,
@@ -310,8 +312,17 @@ The static IR drop must stay within 3% on VDD and on VSS.
 The kit update bans sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1,
 sg13g2_dlygate4sd3_1, sg13g2_buf_1 and sg13g2_inv_1, and raises the
 capacitance per unit length of Metal2 to Metal5 by 10%. The frozen design
-uses none of the banned cells, so the update leaves only a timing repair
-under the new RC, done as a script on the frozen routed database that
-keeps at least 95% of the instances where they were. On the signed-off
-layout the update cost 0.23 ns of setup slack, and the ECO kept every
-frozen instance in place, adding 665 hold buffers.
+is built on the kit as installed and holds all five cells. The update is
+an ECO on the frozen routed database that replaces every banned instance
+and repairs timing under the new RC, keeping at least 95% of the
+instances where they were.
+
+The frozen layout is built to take the update in place. Each
+sg13g2_buf_1 and sg13g2_inv_1 keeps a free site on its right through
+every legalization, so the next drive, one site wider with the same
+origin, fits where it stands. A delay cell is replaced by an
+sg13g2_buf_2, which is narrower, and hold repair adds back what delay is
+missing. The SRAM inputs meet hold by clock skew (section 2.2), so no
+delay cell is needed at the macros. Setup margin is kept for the 10% more
+wire capacitance: the repair keeps 60% of the slew limit in hand, so that
+no long net hangs on a small driver.

@@ -1,19 +1,19 @@
 name,figure,value
 dcu,bench_cycles_per_shot,4
 dcu,bench_empty_latency_cycles,24
-dcu,cell_area_um2,963749
-dcu,core_area_um2,3.03992e+06
-dcu,die_area_um2,3.13838e+06
-dcu,excepted_endpoints,8134
+dcu,cell_area_um2,926950
+dcu,core_area_um2,3.00814e+06
+dcu,die_area_um2,3.10609e+06
+dcu,excepted_endpoints,8130
 dcu,exceptions,16
-dcu,hold_slack_ns,0.068686
+dcu,hold_slack_ns,0.030167
 dcu,max_delays_ns,65
 dcu,period_ns,8.333
-dcu,power_mw,18.0768
-dcu,setup_slack_ns,0.343219
-dcu,synth_cells,47939
-dcu,timed_endpoints,34961
-dcu,wire_length_um,3.56107e+06
+dcu,power_mw,16.7615
+dcu,setup_slack_ns,0.68854
+dcu,synth_cells,47306
+dcu,timed_endpoints,34679
+dcu,wire_length_um,3.41365e+06
 dcu_eco,bench_cycles_per_shot,4
 dcu_eco,bench_empty_latency_cycles,24
 dcu_eco,cell_area_um2,969782
