@@ -22,7 +22,7 @@ PLACED_V     := $(BUILD)/placed/$(TOP).v
 # the RTL freeze.
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci model-test bench place placed-netlist equiv-placed early early-eco \
+.PHONY: all ci model-test bench place placed-netlist equiv-placed early early-eco layout-picture \
         floorplan-check signoff signoff-run signoff-eco-run insertion own-checks handoff clean
 
 all: place
@@ -114,6 +114,14 @@ signoff: flow-finish
 	$(MAKE) signoff-eco-run
 	$(MAKE) eco-checks
 	$(MAKE) handoff
+
+# Picture of the routed frozen layout for the README, drawn by OpenROAD
+PICTURE_EXE ?= openroad
+
+layout-picture: $(FLOW_RESULTS)/6_final.def
+	PICTURE_DEF=$< PICTURE_PNG=$(ROOT)/runs/layout.png QT_QPA_PLATFORM=offscreen \
+		$(PICTURE_EXE) -no_init -exit flow/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1 || \
+		{ tail -20 $(BUILD)/layout_picture.log; exit 1; }
 
 # DEF, GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen and ECO
 # layouts, with their sums, and the SDC read back on the views alone

@@ -13,7 +13,7 @@ read_def $::env(PICTURE_DEF)
 
 # Macros, cells and the clock nets' wires, without the grid, the other
 # nets, the fill and the halos over them
-save_image -width 1000 \
+save_image -width 640 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
