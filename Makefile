@@ -23,7 +23,7 @@ PLACED_V     := $(BUILD)/placed/$(TOP).v
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all ci model-test bench place placed-netlist equiv-placed early early-eco layout-picture \
-        floorplan-check signoff signoff-run signoff-eco-run insertion own-checks handoff clean
+        floorplan-check signoff signoff-run signoff-eco-run insertion own-checks handoff sums clean
 
 all: place
 
@@ -99,6 +99,7 @@ insertion:
 	done
 
 own-checks: flow-finish
+	$(MAKE) floorplan-check
 	$(MAKE) insertion
 	$(MAKE) scan-shift LAYOUT_DB=$(FINAL_ODB) CHECKS_DIR=$(BUILD)/checks/final
 	$(MAKE) xprop LAYOUT_DB=$(FINAL_ODB) CHECKS_DIR=$(BUILD)/checks/final
@@ -114,6 +115,15 @@ signoff: flow-finish
 	$(MAKE) signoff-eco-run
 	$(MAKE) eco-checks
 	$(MAKE) handoff
+	$(MAKE) sums
+
+# Sums of the frozen and ECO layouts, to compare a rebuild with the
+# signed-off ones in runs/handoff.rst
+LAYOUT_SUMS := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds \
+               $(BUILD)/eco/results/6_final.def $(BUILD)/eco/results/6_final.gds
+
+sums:
+	@sha256sum $(LAYOUT_SUMS) | sed 's| $(ROOT)/| |'
 
 # Picture of the routed frozen layout for the README, drawn by OpenROAD
 PICTURE_EXE ?= openroad
