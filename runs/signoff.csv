@@ -16,16 +16,16 @@ dcu,timed_endpoints,34679
 dcu,wire_length_um,3.41365e+06
 dcu_eco,bench_cycles_per_shot,4
 dcu_eco,bench_empty_latency_cycles,24
-dcu_eco,cell_area_um2,969782
-dcu_eco,core_area_um2,3.03992e+06
-dcu_eco,die_area_um2,3.13838e+06
-dcu_eco,excepted_endpoints,8134
+dcu_eco,cell_area_um2,944558
+dcu_eco,core_area_um2,3.00814e+06
+dcu_eco,die_area_um2,3.10609e+06
+dcu_eco,excepted_endpoints,8130
 dcu_eco,exceptions,16
-dcu_eco,hold_slack_ns,0.11671
+dcu_eco,hold_slack_ns,0.076371
 dcu_eco,max_delays_ns,65
 dcu_eco,period_ns,8.333
-dcu_eco,power_mw,18.4278
-dcu_eco,setup_slack_ns,0.098233
-dcu_eco,synth_cells,47939
-dcu_eco,timed_endpoints,34961
-dcu_eco,wire_length_um,3.57163e+06
+dcu_eco,power_mw,17.2026
+dcu_eco,setup_slack_ns,0.761085
+dcu_eco,synth_cells,47306
+dcu_eco,timed_endpoints,34679
+dcu_eco,wire_length_um,3.42036e+06

@@ -36,11 +36,14 @@ rcx  = "build/eco/kit/IHP_rcx_patterns.rules"
 # Frozen design
 # ----------------------------------------------------------------------
 
-# Timing repair only: cells are resized and buffers added, the clock
-# tree, ports, pins and outline stay as they were.
+# Banned cells are swapped and timing is repaired: cells are resized and
+# buffers added, the clock tree, ports, pins and outline stay as they
+# were. Placement is held by the goals below, since the specification
+# lets up to 5% of the instances move: a swapped cell at a row's end has
+# no free site on its right and is legalized beside its place.
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/echinus_dcu/base/6_final.def"
-keep   = ["logic", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "kit update ECO: timing repair under the new RC with the placement held"
 
 # At least 95% of the frozen design's 58,176 instances (fill aside) stay
