@@ -122,8 +122,9 @@ signoff: flow-finish
 LAYOUT_SUMS := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds \
                $(BUILD)/eco/results/6_final.def $(BUILD)/eco/results/6_final.gds
 
+# The GDS holds its time of writing, so its sum leaves the dates out.
 sums:
-	@sha256sum $(LAYOUT_SUMS) | sed 's| $(ROOT)/| |'
+	@cd $(ROOT) && python3 scripts/layout_sums.py $(patsubst $(ROOT)/%,%,$(LAYOUT_SUMS))
 
 # Picture of the routed frozen layout for the README, drawn by OpenROAD
 PICTURE_EXE ?= openroad

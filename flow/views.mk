@@ -53,9 +53,11 @@ views: $(VIEWS_SUMS)
 	@ls -l $(VIEWS)
 	@cat $(VIEWS_SUMS)
 
-# The sums of the DEF and GDS compare with those that sign-off records.
-$(VIEWS_SUMS): $(VIEWS)
-	cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS)) > $(@F)
+# The sums of the DEF and GDS compare with those of the signed-off
+# layouts. The GDS holds its time of writing, so its sum leaves the dates
+# out.
+$(VIEWS_SUMS): $(VIEWS) $(ROOT)/scripts/layout_sums.py
+	cd $(VIEWS_DIR) && python3 $(ROOT)/scripts/layout_sums.py $(notdir $(VIEWS)) > $(@F)
 
 # ======================================================================
 # Copies of the layout and netlist
