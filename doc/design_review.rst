@@ -201,9 +201,10 @@ findings below were fixed as stated.
        right for the next drive, the SRAM inputs meet hold by clock skew,
        and the repair keeps 60% of the slew limit in hand for the update's
        wire capacitance.
-     - Sign-off run S6 (``runs/signoff_3.rst``), with the counts of the
-       five cells in ``runs/installed_cells.rst``, and the ECO run E2
-       (``runs/eco.rst``)
+     - Sign-off runs S6 and E2 (``runs/signoff_3.rst``,
+       ``runs/eco.rst``), with the counts of the five cells in
+       ``runs/installed_cells.rst``, and the release run R1 of
+       ``runs/README.rst``
    * - R-2
      - The hand-off SDC sourced a file of the sign-off installation and
        read the flow's variables, so chip integration would get no port

@@ -16,9 +16,9 @@ and ``make eco`` starts each time from the database that the flow left in
 -------------------------
 
 The release bans five cells: sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1,
-sg13g2_dlygate4sd3_1, sg13g2_buf_1 and sg13g2_inv_1. The frozen design was
-built with all five barred, so it contains none of them, and the ECO has no
-cell to swap.
+sg13g2_dlygate4sd3_1, sg13g2_buf_1 and sg13g2_inv_1. The frozen design is
+built on the kit as installed, so it holds all five, and the ECO replaces
+every one of them.
 
 The release also raises the capacitance per unit length of Metal2 to Metal5
 by 10%. The placement RC (``setRC.tcl``) changes as in the table below, in
@@ -47,23 +47,31 @@ unchanged. Sign-off reads the updated rules at all three corners, as
 -----------
 
 The script ``eco.tcl`` reads the frozen database with the updated RC and
-extracts it with the updated rules at the slow and fast corners. It then
-works in this order:
+extracts it with the updated rules at the slow and fast corners, with
+sign-off's factors of 1.12 and 0.88 on the capacitance. It then works in
+this order:
 
-1. The banned cells are barred, and any banned instance is swapped in place
-   for the smallest allowed buffer or inverter. A delay cell has no allowed
-   cell of its footprint, so it becomes a buffer, and hold repair adds the
-   delay back.
+1. The banned cells are barred, and every banned instance is swapped in
+   place: sg13g2_buf_1 for sg13g2_buf_2 and sg13g2_inv_1 for
+   sg13g2_inv_2, each one site wider with the same origin, into the site
+   that the frozen placement left free on its right. No allowed cell has
+   a delay cell's footprint, so each delay cell becomes an sg13g2_buf_2,
+   which is narrower, and hold repair adds back what delay is missing.
 2. Fill is removed and an incremental global route is opened.
 3. Slew, capacitance and fanout are repaired, then setup and hold at both
-   corners. The margins are those of the frozen flow, none for setup and
-   0.1 ns for hold. No logic cone is rebuilt and no buffer is removed.
+   corners. No logic cone is rebuilt and no buffer is removed.
 4. Every unchanged cell is locked, so that legalization moves only new and
    resized cells.
 5. The wires of every net whose cells were added, resized, moved or
    rewired are removed. The global route is closed and the router finishes
    those nets.
 6. Fill without decap cells is placed again and the supplies are connected.
+
+The repair works to the limits. Setup is repaired with no margin, because
+the ECO's own timing reads about 85 ps below sign-off's. Hold is repaired
+to 0.03 ns, because after rerouting the ECO's own hold read 18 ps above
+sign-off's (run E1). The frozen flow's 0.1 ns hold margin is not used:
+at E1 it added 665 buffers that no limit asked for.
 
 The layout tool's own repair options, which keep its repair from moving
 cells, are set in ``tools/eco_tool.tcl``. The GDS is streamed from the DEF
@@ -73,29 +81,72 @@ step.
 3 Results
 ---------
 
-The figures below come from the sign-off command. The frozen design under
-the new RC was timed without any repair, to show what the update costs.
+The ECO ran on the frozen layout of sign-off run S6. Its own summary
+(``build/eco/work/eco_summary.txt``) lists what each banned cell became:
 
-=================================  ===========  ===========  =========
-Figure                             Frozen, old  Frozen, new  ECO
-                                   kit          kit
-=================================  ===========  ===========  =========
-Setup slack, slow corner (ns)      0.343        0.110        0.098
-Hold slack, fast corner (ns)       0.069        0.071        0.117
-Cells added                        --           --           665
-Cells resized                      --           --           0
-Cells moved or removed             --           --           0
-Nets rerouted                      --           --           3,235
-Banned instances                   0            0            0
-=================================  ===========  ===========  =========
+.. table:: Banned instances and their replacements
 
-The update costs about 0.23 ns of setup slack and no limit is broken. Hold
-repair adds 665 buffers, most of them ahead of scan data inputs, because the
-repair times the shift paths with the test inputs free, as the flow does, and
-these paths were under the 0.1 ns margin. Every one of the 58,848 frozen
-instances (fill aside) stays at its frozen location, against the required
-95%. The whole sign-off of ``signoff/dcu_eco.toml`` passed on the ECO
-database (``SIGNOFF PASS dcu_eco``, 30 checks, ``runs/eco.rst``).
+   ======================== ======= ================
+   Banned cell              Count   Replaced by
+   ======================== ======= ================
+   sg13g2_buf_1             4,281   sg13g2_buf_2
+   sg13g2_inv_1             5,006   sg13g2_inv_2
+   sg13g2_dlygate4sd1_1     24      sg13g2_buf_2
+   sg13g2_dlygate4sd2_1     37      sg13g2_buf_2
+   sg13g2_dlygate4sd3_1     14      sg13g2_buf_2
+   ======================== ======= ================
+
+The changes to the 58,176 frozen instances (fill aside) are given below,
+each class with its cause.
+
+.. table:: Changed and added cells
+
+   ============================== ======= ============================================
+   Class                          Count   Cause
+   ============================== ======= ============================================
+   Resized in place               9,343   Banned cell swapped into its free site
+   Resized and moved              19      Banned cell at a row's end beside a macro
+                                          halo or the core edge, where the padding
+                                          site lies outside the row
+   Added hold buffers             129     Hold under 0.03 ns once the delay cells
+                                          lost their delay and the larger drives
+                                          sped up their paths
+   Added antenna diodes           3       The router's antenna repair on
+                                          rerouted nets
+   Added by design or setup       0       No slew, load, fanout or setup miss
+   repair
+   Removed                        0
+   ============================== ======= ============================================
+
+The ECO rerouted the 12,796 nets of the swapped, added and rewired cells.
+Its kept share is 99.97% (58,157 of 58,176 instances at their frozen
+locations), against the required 95%, and no banned instance is left
+(``make eco-checks``).
+
+The slacks before and after the repair are given below. The first three
+columns are the ECO's own timing, with the updated rules; the last is the
+sign-off command's.
+
+.. table:: Slack through the ECO (ns)
+
+   ==================== ============ ============ ============ ============
+   Figure               Frozen, new  Swapped, no  ECO          ECO,
+                        RC           repair                    sign-off
+   ==================== ============ ============ ============ ============
+   Setup, slow corner   +0.396       +0.645       +0.732       +0.761
+   Hold, fast corner    +0.037       +0.009       +0.081       +0.076
+   ==================== ============ ============ ============ ============
+
+The swapped column times the frozen wires with the new pins, before any
+rerouting. The larger drives gain setup slack, and the swapped delay
+cells take hold to +0.009 ns in the ECO's own timing, which the hold
+repair brings back to its margin. The frozen layout signs off with setup
++0.689 ns and hold +0.030 ns (run S6). The whole sign-off of
+``signoff/dcu_eco.toml`` on the ECO database (run E2, ``runs/eco.rst``)
+failed only on the kept-placement item of its configuration, which
+counted the 19 moved cells, and on the record. With placement held by the
+95% goals, the release run R1 ended with ``SIGNOFF PASS dcu_eco`` (31
+checks passed) on the same ECO layout and with the same figures.
 
 4 Make targets
 --------------

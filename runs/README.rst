@@ -6,15 +6,17 @@
 Echinus-DCU Layout Runs
 =======================
 
-The runs take the netlist with two lag sections per axis (47,947 cells,
-6,186 registers) from the floorplan to a routed and filled GDS. Every run
-used four threads. Setup is the worst slack at the slow corner and hold
+Runs 1 to 11 took the netlist with two lag sections per axis (47,947
+cells, 6,186 registers) with the five cells that the kit update bans
+barred. From run 12 on, the netlist is built on the kit as installed
+(47,306 cells, 6,186 registers, ``installed_cells.rst``). Each run goes
+from the floorplan to a routed and filled GDS, at four threads unless a
+row says otherwise. Setup is the worst slack at the slow corner and hold
 the worst slack at the fast corner, both as the flow reports them on its
-own parasitics. The routed layout of run 11 is shown in ``layout.png``,
-with its macros, cells and clock wires and without the power grid. It
-is drawn from the final DEF by ``flow/layout_picture.tcl`` in OpenROAD
-(``QT_QPA_PLATFORM=offscreen``, ``PICTURE_DEF``, ``PICTURE_PNG``) and
-reduced to 64 colours by ImageMagick.
+own parasitics. The routed layout of run 13 is shown in ``layout.png``,
+with its macros, cells and clock wires and without the power grid. It is
+drawn from the final DEF by ``flow/layout_picture.tcl`` in OpenROAD
+(``make layout-picture``).
 
 1 Run table
 ===========
@@ -37,38 +39,46 @@ The runs that decided something are listed below, each with its record.
    9   GDS                +0.89      0.00     +0.038    1        0   0       1,890,590  sram_clock.rst
    10  GDS                +0.82      0.00     +0.072    1        0   0       1,886,010  sram_clock.rst
    11  GDS                +0.52      0.00     +0.079    1        0   0       1,885,230  sram_clock.rst
+   12  GDS                +0.87      0.00     +0.100    0        0   0       1,852,060  installed_cells.rst
+   12a global route       n/a        n/a      n/a       246,487  n/a n/a     n/a        installed_cells.rst
+   12b global placement   n/a        n/a      n/a       n/a      n/a n/a     n/a        installed_cells.rst
+   12c global route       n/a        n/a      n/a       49,522   n/a n/a     n/a        installed_cells.rst
+   12d GDS                +0.86      0.00     n/a       0        0   0       n/a        installed_cells.rst
+   13  GDS                +0.91      0.00     +0.101    0        0   0       1,848,430  installed_cells.rst
    === ================== ========== ======== ========= ======== === ======= ========== ================
 
-Run 11 is the result of the present scripts. Run 6 is the flow of the
-scripts before the SRAM clock changes, in a work folder of its own, and
-runs 7 to 10 are the steps of those changes. Run 5's placed setup slack
-was -0.32 ns (TNS -1.58 ns) with ideal clocks, within the 0.42 ns that
-5% of the period allows. Area is that of every cell and macro, and the
-routed utilization is 62% of the core (54% at the floorplan). Run 11
-took 44 s of tool time and 79 s of wall time.
+Run 13 is the result of the present scripts. Runs 12a to 12c tried
+placement regions for the lag loop and 12d a wire-length limit, each in a
+work folder of its own at six threads, and none was kept. Run 12 failed
+sign-off on one clock net (S5), and run 13 adds its fix and the repair's
+slew margin. Run 13's DEF had the same sha256 at four and at six threads.
+Area is that of every cell and macro (run 12's from sign-off), and the
+routed utilization of run 13 is 61% of the core (53.94% at the
+floorplan). Run 13 took 79 s of wall time. Runs 1 to 11 are described in
+their records, and run 11 was the signed-off layout of runs S3 and S4.
 
 2 Routed figures
 ================
 
-The figures of run 11 are listed below. Insertion delay and the SRAM
-clock lead come from the project's own insertion check on the final
-DEF with the extracted SPEF at the slow corner.
+The figures of run 13 are listed below. Insertion delay and the SRAM
+clock lead come from the project's own insertion check on the final DEF
+with the flow's SPEF, one corner a session.
 
-.. table:: Run 11
+.. table:: Run 13
 
    =========================================== ==================
    Figure                                      Value
    =========================================== ==================
-   Core clock insertion delay, all pins        2.138 ns
-   Host clock insertion delay, all pins        1.164 ns
-   Residual bank clock lead over their flops   1.02 to 1.10 ns
-   Input queue clock lead (low, high)          1.15, 0.91 ns
-   Output queue clock lead (low, high)         1.02, 0.99 ns
-   Hold buffers into the SRAMs, in all         0, 378
-   Global route overflow                       1 edge, free tracks
+   Core clock insertion delay, slow, fast      2.082, 0.906 ns
+   Host clock insertion delay, slow, fast      0.883, 0.379 ns
+   Residual bank clock lead over their flops   1.08 to 1.15 ns
+   Input queue clock lead (low, high)          1.21, 0.97 ns
+   Output queue clock lead (low, high)         0.94, 0.92 ns
+   Delay cells within 50 um of a macro         0
+   Global route overflow                       0
    Router violations, antenna violations       0, 0
-   sg13g2_dlygate4sd1_1, sd2_1, sd3_1          0, 0, 0
-   sg13g2_buf_1, sg13g2_inv_1                  0, 0
+   sg13g2_dlygate4sd1_1, sd2_1, sd3_1          24, 37, 14
+   sg13g2_buf_1, sg13g2_inv_1                  4,281, 5,006
    =========================================== ==================
 
 3 Sign-off comparison
@@ -103,23 +113,20 @@ better than sign-off at the slow corner, so that margin should be kept.
 4 Hand-off views
 ================
 
-``flow/views.mk`` adds the target ``views``, which writes the views of
-the routed block to ``build/views`` from the flow's results. The GDS,
-netlist and both constraint files are copies. The abstract comes from
-``write_abstract_lef`` and each corner's timing model from
-``write_timing_model``, in a session of its own with only that corner's
-libraries, on an SDC without ``set_driving_cell`` and on parasitics
-extracted in that session. The kit's extraction rules hold one model, so
-the slow and fast SPEF carry the same parasitics.
+``make handoff`` writes the views of both layouts and reads their
+constraints back on the views alone (``handoff.rst``). Each corner's
+timing model is written in a session of its own with only that corner's
+libraries, on an SDC without ``set_driving_cell``. The slow and fast
+parasitics are extracted with the nominal rules' capacitance times 1.12
+and 0.88, as sign-off takes them.
 
 5 Open items
 ============
 
-Setup at sign-off stands at 0.34 ns on run 11, against 0.72 ns on
-run 10, on paths from ``u_lag.lag_section[1].u_section_y.state_decayed``
-to ``u_lag.u_settle.metric_sum_y``. Their clocks did not change between
-the runs. The data path is 0.32 ns longer, with one sg13g2_a22oi_1 left
-at 0.73 ns by the repair (``sram_clock.rst``).
+The worst setup path of run 13 at sign-off (+0.689 ns) runs from
+``u_lag.jump_register_x`` to ``u_lag.u_settle.jump_length``, ahead of the
+lag loop, and the loop's worst is +0.908 ns. The Y lag sections are still
+placed in the south-west, away from their tables (``installed_cells.rst``).
 
 6 Sign-off runs
 ===============
@@ -138,6 +145,11 @@ command's own extraction.
    S3     dcu       c605399      +0.343     +0.069    PASS    0    25.4    signoff_2.rst
    E1     dcu_eco   ECO of S3    +0.098     +0.117    PASS    0    27.9    eco.rst
    S4     dcu       c605399      +0.343     +0.069    PASS    0    22.2    signoff_2.rst
+   S5     dcu       run 12       +0.645     +0.050    FAIL    0    24.6    installed_cells.rst
+   S6     dcu       afeaa87      +0.689     +0.030    FAIL    0    24.4    signoff_3.rst
+   E2     dcu_eco   ECO of S6    +0.761     +0.076    FAIL    0    25.9    eco.rst
+   R1     dcu       147484a      +0.689     +0.030    PASS    0    57.3    this file
+   R1     dcu_eco   ECO of R1    +0.761     +0.076    PASS    0    57.3    this file
    ====== ========= ============ ========== ========= ======= ==== ======= ================
 
 S1 failed on configuration items only (``signoff_1.rst``). S2 ran on the
@@ -146,3 +158,37 @@ the present flow. S3's figures are those of ``signoff.csv`` and of the
 README's target table. E1 is the kit-update ECO of the S3 layout. S4
 repeated S3 with the bench of commit 6acd43e (the ``ahb_hrdata`` hold
 check and the latch-process clock-gate model) and gave the same figures.
+
+S5 failed on one clock net over the fanout limit and on the record, and
+S6 on the record alone, which held the previous layout's figures
+(``signoff_3.rst``). ``signoff.csv`` holds the figures of S6 and E2,
+written by ``scripts/record_signoff.py`` from each run's report. R1 is the
+release run, described below.
+
+7 Release run
+=============
+
+R1 is one ``make signoff`` on a clean clone of commit 147484a, with an
+empty build folder linked under ``/var/cache`` and ``SIGNOFF_JOBS=12``.
+It built the frozen layout and the ECO, ran both whole sign-offs, the own
+checks on the frozen layout, ``make eco-checks`` and ``make handoff``,
+and ended with exit 0 after 3,439 s (57.3 minutes; the minutes in the
+table are those of the whole command). It printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dcu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   pass  kept share 99.97% (at least 95%)
+   pass  banned instances 0
+   892594b645e14ca9d31b355ca7bdaf3b6ed888a787fe93d54693508f83217aec  build/flow/results/ihp-sg13g2/echinus_dcu/base/6_final.def
+   ca4ccbe320169a5844ad5471adbf80acadc681be22b84dd600b7cfbbf27f984f  build/flow/results/ihp-sg13g2/echinus_dcu/base/6_final.gds (dates left out)
+   e96946f0d31899044506dba993ee7a3ac86fa8fcb9b19243525d937d92415772  build/eco/results/6_final.def
+   a1ea59385a77724e2e136267ab04f811d010df9fd4c035c38c3ea5610df16299  build/eco/results/6_final.gds (dates left out)
+
+Both records passed (17 of 17 items each). The four sums equal those of
+the layouts of S6 and E2 (``handoff.rst``), and of the 90 figures of the
+frozen level and 95 of the ECO level only the bench's simulation time
+differed from S6 and E2. The own checks passed with the figures of
+section 2, and the hand-off read-back gave the figures of
+``handoff.rst``.

@@ -6,6 +6,9 @@
 Kit-update ECO
 ==============
 
+1 Run E1, on the layout without banned cells
+============================================
+
 The ECO starts from the frozen routed database of commit c605399 (58,848
 instances without fill) and applies the kit update that ``eco/``
 describes: five banned cells, and 10% more capacitance per unit length on
@@ -67,3 +70,74 @@ sign-off's, and its hold buffers cost about 12 ps of setup.
 After the bench changes of commit 6acd43e, the bench, gate-simulation
 and power checks of the ECO level were run again alone
 (``--only bench,gatesim,power``), and all three passed.
+
+2 Run E2, on the layout built with the installed cells
+======================================================
+
+From run 13 on, the frozen layout holds the cells that the update bans
+(``installed_cells.rst``), and the ECO replaces all of them: 4,281
+sg13g2_buf_1 by sg13g2_buf_2 and 5,006 sg13g2_inv_1 by sg13g2_inv_2, each
+in the site that the frozen placement left free on its right, and 75
+delay cells by sg13g2_buf_2. The repair adds hold buffers to 0.03 ns in
+the ECO's own timing, and the router adds antenna diodes. ``make eco``
+reported:
+
+.. code-block:: text
+
+   slack frozen (ns)           0.396    0.037
+   banned swapped              9362
+   slack swapped (ns)          0.645    0.009
+   added by design repair          0
+   added by setup repair           0
+   added by hold repair          129
+   moved                          19
+   removed                         0
+   nets touched                12796
+   kept share (%)              99.97
+   antenna diodes added            3
+   slack final (ns)            0.732    0.081
+
+Nineteen swapped cells moved. Each stood at the right end of a row
+segment, against the core's east edge or a macro's halo, where the
+padding site lies outside the row and the legalizer does not keep it
+free, so the wider cell was legalized one or two sites aside. The whole
+sign-off of ``signoff/dcu_eco.toml`` (E2, 25.9 minutes) then passed every
+group but two:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 287 s
+           fail placement: 19 changes: hold18107 (was 2056.8 309.96 R0, is 2056.32 309.96 R0), ...
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       12 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.76109, recorded as 0.098233 (within 0.167)
+   figures: ... power_mw=17.203 period_ns=8.333 setup_slack_ns=0.76109 hold_slack_ns=0.076371 ...
+
+The configuration kept every frozen cell in place, which E1 had met with
+no swap to make. The specification lets up to 5% of the instances move,
+and the ``cells_moved`` goal (19, at most 2,908) holds that, so
+``placement`` was taken off the kept items and the goals carry the rule.
+``frozen`` then passed alone (``--only frozen,goals``). The record took
+E2's figures.
+
+.. table:: Frozen design and ECO, sign-off figures
+
+   ================================== ============ ============
+   Figure                             Frozen (S6)  ECO (E2)
+   ================================== ============ ============
+   Setup slack, slow corner (ns)      +0.689       +0.761
+   Hold slack, fast corner (ns)       +0.030       +0.076
+   Setup slack, shift, slow (ns)      +26.869      +26.756
+   Cells added, by sign-off           0            129
+   Cells resized, moved, removed      0            9,362, 19, 0
+   Nets rerouted, by sign-off         0            13,191
+   Banned instances                   9,362        0
+   Static IR drop                     0.04%        0.04%
+   Power, bench workload (mW)         16.76        17.20
+   ================================== ============ ============
+
+The sign-off command counts the 129 hold buffers as added and leaves the
+three antenna diodes out. It counts 13,191 nets rerouted against the
+ECO's 12,796 touched, since the router also rewires some neighbours.
+The ECO's own setup read 29 ps below sign-off's and its hold 5 ps above,
+within the 0.03 ns hold margin.

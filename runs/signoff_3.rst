@@ -74,6 +74,8 @@ functional-mode budget has a minimum of 0 ns:
    Static IR drop                           0.04%        0.04%
    Port register skew (ns)                  0.318        0.200
    DRC with the extra rules, LVS            clean        clean
+   sg13g2_buf_1, sg13g2_inv_1               0, 0         4,281, 5,006
+   sg13g2_dlygate4sd1_1, sd2_1, sd3_1       0, 0, 0      24, 37, 14
    ======================================== ============ ============
 
 The setup slack roughly doubled because the repair now keeps 60% of the
