@@ -23,12 +23,21 @@ read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 # keep them out of the netlist. Scan flops come from the swap after the
 # floorplan, and the layout platform bars sg13g2_dfrbp_2 and the hold
 # cell.
-set_dont_use {
+set barred_cells {
     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold
     sg13g2_sdf*
     sg13g2_dfrbp_2
 }
+
+# A grade on the updated kit also bars the cells that the update bans.
+if {[info exists ::env(SYNTH_BANNED_FILE)] && $::env(SYNTH_BANNED_FILE) ne ""} {
+    set channel [open $::env(SYNTH_BANNED_FILE) r]
+    lappend barred_cells {*}[string trim [read $channel]]
+    close $channel
+}
+
+set_dont_use $barred_cells
 
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
@@ -50,7 +59,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Synthesis spends spare time on area. Half a nanosecond more setup
 # uncertainty on the core clock keeps that much for the wires, the scan
 # muxes and the clock skew that placement adds.
-set_clock_uncertainty -setup 0.75 [get_clocks core_clk]
+set_clock_uncertainty -setup $::env(SYNTH_CORE_UNCERTAINTY) [get_clocks core_clk]
 
 # Clock gates placed by the RTL wrapper stay, the always enabled ones too.
 set_dont_touch [get_cells -hierarchical *.u_icg]

@@ -39,7 +39,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_SDC_SRC) $(ROOT)/design.j
 	rm -rf $(SYNTH_STAGES)
 	cd $(ROOT) && \
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC_SRC) RTL_FILES="$(RTL_FILES)" \
-	LAG_SECTIONS=$(LAG_SECTIONS) THREADS=$(THREADS) \
+	LAG_SECTIONS=$(LAG_SECTIONS) THREADS=$(THREADS) SYNTH_CORE_UNCERTAINTY=0.75 \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_LOG) 2>&1 || { tail -40 $(SYNTH_LOG); exit 1; }
 	grep -E 'FLOW-040|^cells|^area|^worst slack' $(SYNTH_LOG)
 
@@ -86,6 +86,70 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)
 # make flow-floorplan, flow-place, flow-cts, flow-route, flow-finish ...
 flow-%: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW) $*
+
+# ======================================================================
+# 140 MHz grade: synthesis and layout on the updated kit
+# ======================================================================
+
+# The kit update's run-time files: banned cells, placement RC and
+# extraction rules
+FAST_KIT          := $(BUILD)/kit_fast
+FAST_KIT_FILES    := $(FAST_KIT)/banned_cells.txt $(FAST_KIT)/setRC.tcl $(FAST_KIT)/IHP_rcx_patterns.rules
+FAST_SYNTH_DIR    := $(BUILD)/synth_fast
+FAST_SYNTH_SDC_SRC = $(ROOT)/constraints/dcu_fast_func.sdc
+FAST_SYNTH_NETLIST := $(FAST_SYNTH_DIR)/$(TOP).v
+FAST_SYNTH_SDC    := $(FAST_SYNTH_DIR)/$(TOP).sdc
+FAST_SYNTH_LOG    := $(FAST_SYNTH_DIR)/synth.log
+FAST_FLOW_CONFIG  ?= $(ROOT)/flow/config_fast.mk
+FAST_FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/fast
+
+$(FAST_KIT_FILES) &: $(ROOT)/eco/kit_update.tcl
+	mkdir -p $(FAST_KIT)
+	tclsh $(ROOT)/eco/kit_update.tcl $(FAST_KIT) > $(FAST_KIT)/kit_update.log
+	cat $(FAST_KIT)/kit_update.log
+
+.PHONY: fast-kit fast-synth
+fast-kit: $(FAST_KIT_FILES)
+fast-synth: $(FAST_SYNTH_NETLIST) $(FAST_SYNTH_SDC)
+
+# Half a nanosecond over the grade's 0.214 ns, as for the 120 MHz grade
+$(FAST_SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) $(FAST_SYNTH_SDC) $(ROOT)/design.json $(FAST_KIT)/banned_cells.txt
+	mkdir -p $(FAST_SYNTH_DIR)
+	rm -rf $(FAST_SYNTH_DIR)/stages
+	cd $(ROOT) && \
+	SYNTH_DIR=$(FAST_SYNTH_DIR) SYNTH_SDC=$(FAST_SYNTH_SDC) RTL_FILES="$(RTL_FILES)" \
+	LAG_SECTIONS=$(LAG_SECTIONS) THREADS=$(THREADS) SYNTH_CORE_UNCERTAINTY=0.714 \
+	SYNTH_BANNED_FILE=$(FAST_KIT)/banned_cells.txt \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(FAST_SYNTH_LOG) 2>&1 || { tail -40 $(FAST_SYNTH_LOG); exit 1; }
+	grep -E 'FLOW-040|^cells|^area|^worst slack' $(FAST_SYNTH_LOG)
+
+# The grade's file sources the functional SDC beside it, so the flow
+# gets the two joined in one.
+$(FAST_SYNTH_SDC): $(FAST_SYNTH_SDC_SRC) $(ROOT)/constraints/dcu_func.sdc
+	mkdir -p $(FAST_SYNTH_DIR)
+	sed -e '/dcu_func.sdc\]$$/{r $(ROOT)/constraints/dcu_func.sdc' -e 'd}' $(FAST_SYNTH_SDC_SRC) > $@
+
+FLOW_FAST = $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FAST_FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_NICKNAME=$(TOP) FLOW_VARIANT=fast \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(FAST_SYNTH_NETLIST) FAST_KIT=$(FAST_KIT) \
+	RCX_RULES=$(FAST_KIT)/IHP_rcx_patterns.rules \
+	-o $(FAST_FLOW_RESULTS)/1_2_yosys.v -o $(FAST_FLOW_RESULTS)/1_2_yosys.sdc
+
+$(FAST_FLOW_RESULTS)/1_2_yosys.v: $(FAST_SYNTH_NETLIST)
+	mkdir -p $(@D)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(FAST_FLOW_RESULTS)/1_synth.odb; }
+	touch $@
+
+$(FAST_FLOW_RESULTS)/1_2_yosys.sdc: $(FAST_SYNTH_SDC)
+	mkdir -p $(@D)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(FAST_FLOW_RESULTS)/1_synth.odb; }
+	touch $@
+
+# make fast-flow-place, fast-flow-finish ...
+fast-flow-%: $(FAST_FLOW_RESULTS)/1_2_yosys.v $(FAST_FLOW_RESULTS)/1_2_yosys.sdc $(FAST_KIT_FILES)
+	$(FLOW_FAST) $*
 
 # ======================================================================
 # Simulation: Poppy
