@@ -12,8 +12,11 @@ include eco/eco.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/xprop/xprop.mk
 
-SIGNOFF      ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF       ?= signoff
+SIGNOFF_JOBS  ?= 8
+
+# A release run takes the release bars: make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
 PLACED_DEF   := $(FLOW_RESULTS)/3_3_place_gp.def
 PLACED_ODB   := $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACED_V     := $(BUILD)/placed/$(TOP).v
@@ -23,7 +26,8 @@ PLACED_V     := $(BUILD)/placed/$(TOP).v
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all ci model-test bench place placed-netlist equiv-placed early early-eco layout-picture \
-        floorplan-check signoff signoff-run signoff-eco-run insertion own-checks handoff sums clean
+        floorplan-check fast-place fast-floorplan-check early-fast signoff signoff-run signoff-eco-run \
+        signoff-fast-run insertion own-checks-run own-checks fast-own-checks kit-check handoff sums clean
 
 all: place
 
@@ -67,45 +71,93 @@ early: $(PLACED_DEF)
 early-eco: synth eco-kit
 	$(SIGNOFF) run signoff/dcu_eco.toml -j $(SIGNOFF_JOBS) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/eco_early
 
-floorplan-check: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) CHECK_CONFIG=$(FLOW_CONFIG) $(LAYOUT_TOOL) -exit -no_splash -no_init \
-		scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
-		status=$$?; tail -20 $(BUILD)/check_floorplan.log; exit $$status
+FLOORPLAN_DEF    ?= $(PLACED_DEF)
+FLOORPLAN_CONFIG ?= $(FLOW_CONFIG)
+FLOORPLAN_LOG    ?= $(BUILD)/check_floorplan.log
+
+floorplan-check: $(FLOORPLAN_DEF)
+	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_CONFIG=$(FLOORPLAN_CONFIG) $(LAYOUT_TOOL) -exit -no_splash -no_init \
+		scripts/check_floorplan.tcl > $(FLOORPLAN_LOG) 2>&1; \
+		status=$$?; tail -20 $(FLOORPLAN_LOG); exit $$status
+
+# The 140 MHz grade: its placement in the slot, and its constraints on
+# the synthesized netlist
+FAST_PLACED_DEF := $(FAST_FLOW_RESULTS)/3_3_place_gp.def
+
+fast-place: fast-flow-3_3_place_gp
+
+fast-floorplan-check: fast-place
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(FAST_PLACED_DEF) FLOORPLAN_CONFIG=$(FAST_FLOW_CONFIG) \
+		FLOORPLAN_LOG=$(BUILD)/check_floorplan_fast.log
+
+early-fast: fast-synth
+	$(SIGNOFF) run signoff/dcu_fast.toml -j $(SIGNOFF_JOBS) --early $(FAST_SYNTH_NETLIST) --out $(BUILD)/signoff/fast_early
 
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
-ci: model-test bench rate-sections place equiv-placed early early-eco floorplan-check
+ci: model-test bench rate-sections place equiv-placed early early-eco floorplan-check early-fast fast-floorplan-check
 
 # ======================================================================
 # Sign-off
 # ======================================================================
 
 signoff-run:
-	$(SIGNOFF) run signoff/dcu.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dcu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Own checks on the routed layout: insertion delay and SRAM clock lead,
 # the scan shift through every chain and the four-state reset
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 
+OWN_RESULTS ?= $(FLOW_RESULTS)
+OWN_CONFIG  ?= $(FLOW_CONFIG)
+OWN_SDC     ?= $(ROOT)/constraints/dcu_func.sdc
+OWN_CHECKS  ?= $(BUILD)/checks/final
+
 insertion:
+	mkdir -p $(OWN_CHECKS)
 	for corner in slow fast; do \
-		CHECK_CORNER=$$corner CHECK_DEF=$(FLOW_RESULTS)/6_final.def CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
-		$(LAYOUT_TOOL) -exit -no_splash -no_init scripts/check_insertion.tcl \
-		> $(BUILD)/check_insertion_$$corner.log 2>&1; status=$$?; \
-		grep -v '^\[INFO\|^read ' $(BUILD)/check_insertion_$$corner.log | sed -n '/^corner /,$$p'; \
+		CHECK_CORNER=$$corner CHECK_DEF=$(OWN_RESULTS)/6_final.def CHECK_SPEF=$(OWN_RESULTS)/6_final.spef \
+		CHECK_SDC=$(OWN_SDC) $(LAYOUT_TOOL) -exit -no_splash -no_init scripts/check_insertion.tcl \
+		> $(OWN_CHECKS)/check_insertion_$$corner.log 2>&1; status=$$?; \
+		grep -v '^\[INFO\|^read ' $(OWN_CHECKS)/check_insertion_$$corner.log | sed -n '/^corner /,$$p'; \
 		test $$status -eq 0 || exit $$status; \
 	done
 
-own-checks: flow-finish
-	$(MAKE) floorplan-check
+# The checks of one level's layout, named by the OWN_ settings
+own-checks-run:
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(OWN_RESULTS)/3_3_place_gp.def FLOORPLAN_CONFIG=$(OWN_CONFIG) \
+		FLOORPLAN_LOG=$(OWN_CHECKS)/check_floorplan.log
 	$(MAKE) insertion
-	$(MAKE) scan-shift LAYOUT_DB=$(FINAL_ODB) CHECKS_DIR=$(BUILD)/checks/final
-	$(MAKE) xprop LAYOUT_DB=$(FINAL_ODB) CHECKS_DIR=$(BUILD)/checks/final
+	$(MAKE) scan-shift LAYOUT_DB=$(OWN_RESULTS)/6_final.odb CHECKS_DIR=$(OWN_CHECKS)
+	$(MAKE) xprop LAYOUT_DB=$(OWN_RESULTS)/6_final.odb CHECKS_DIR=$(OWN_CHECKS)
+
+own-checks: flow-finish
+	mkdir -p $(OWN_CHECKS)
+	$(MAKE) own-checks-run
+
+# The 140 MHz grade adds the kit update's banned cells and RC, read from
+# its layout, its flow logs and its sign-off run.
+FAST_CHECKS := $(BUILD)/checks/fast
+FAST_OWN     = OWN_RESULTS=$(FAST_FLOW_RESULTS) OWN_CONFIG=$(FAST_FLOW_CONFIG) \
+               OWN_SDC=$(ROOT)/constraints/dcu_fast_func.sdc OWN_CHECKS=$(FAST_CHECKS)
+
+fast-own-checks: fast-flow-finish
+	mkdir -p $(FAST_CHECKS)
+	$(MAKE) own-checks-run $(FAST_OWN)
+	$(MAKE) kit-check
+
+kit-check:
+	cd $(ROOT) && python3 scripts/check_kit_update.py --config signoff/dcu_fast.toml \
+		--report $(BUILD)/signoff/dcu_fast/report.json --def $(FAST_FLOW_RESULTS)/6_final.def \
+		--kit $(FAST_KIT) --flow-logs $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/fast
 
 signoff-eco-run:
-	$(SIGNOFF) run signoff/dcu_eco.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dcu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-fast-run:
+	$(SIGNOFF) run signoff/dcu_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The kit-update ECO starts from the frozen routed database.
 signoff: flow-finish
@@ -114,6 +166,9 @@ signoff: flow-finish
 	$(MAKE) eco
 	$(MAKE) signoff-eco-run
 	$(MAKE) eco-checks
+	$(MAKE) fast-flow-finish
+	$(MAKE) signoff-fast-run
+	$(MAKE) fast-own-checks
 	$(MAKE) handoff
 	$(MAKE) sums
 

@@ -6,10 +6,16 @@
 # Clocks
 # ======================================================================
 
-create_clock -name core_clk -period 8.333  [get_ports core_clk]
+# The 140 MHz grade sets its own core clock before reading this file.
+if {![info exists ::core_clk_period]} {
+    set ::core_clk_period      8.333
+    set ::core_clk_uncertainty 0.25
+}
+
+create_clock -name core_clk -period $::core_clk_period [get_ports core_clk]
 create_clock -name hclk     -period 16.667 [get_ports hclk]
 
-set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
+set_clock_uncertainty -setup $::core_clk_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.50 [get_clocks hclk]
 set_clock_uncertainty -hold  0.05 [get_clocks hclk]
@@ -80,7 +86,7 @@ set_input_delay  {*}$core_edge -min 0.0 [get_ports shot_out_ready]
 # synchronizers. Its input delay only names a clock for the checks.
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 # Asynchronous reset: the wire to the synchronizers is bounded to one core period.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $::core_clk_period -from [get_ports core_rst_n]
 # Asynchronous reset: no edge of core_clk to hold against, and the synchronizers own the release.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -137,7 +143,7 @@ set bridge_to_core [get_cells {
 set bridge_to_host [get_cells {u_host_bridge.acknowledge* u_host_bridge.read_data*}]
 
 # Held request word into the core: settled within one core period, before the synchronized request is used.
-set_max_delay -ignore_clock_latency 8.333 -from $bridge_to_core -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $::core_clk_period -from $bridge_to_core -to [get_clocks core_clk]
 # Held request word into the core: the clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from $bridge_to_core -to [get_clocks core_clk]
 # Acknowledge and read data into the fabric: settled within one hclk period, before the synchronized acknowledge is used.

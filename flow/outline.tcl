@@ -38,12 +38,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core size, in whole sites and rows
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_ASPECT_RATIO)
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set sites       [expr {round(sqrt($core_area / $aspect) / $site_width)}]
-set rows        [expr {round($sites * $site_width * $aspect / $site_height)}]
+# Core size, in whole sites and rows. A grade that fits the slot of
+# another gives its core in sites and rows, and its utilization follows.
+if {[info exists ::env(CORE_SITES)] && [info exists ::env(CORE_ROWS)]} {
+  set sites $::env(CORE_SITES)
+  set rows  $::env(CORE_ROWS)
+} else {
+  set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+  set aspect      $::env(CORE_ASPECT_RATIO)
+  set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+  set sites       [expr {round(sqrt($core_area / $aspect) / $site_width)}]
+  set rows        [expr {round($sites * $site_width * $aspect / $site_height)}]
+}
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $site_height}]
 

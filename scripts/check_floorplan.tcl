@@ -27,8 +27,22 @@ proc check {ok text} {
 # Flow settings
 # ======================================================================
 
-set text [read [open $config]]
-regsub -all {\\\n} $text " " text
+# A grade's settings include those of the 120 MHz grade, and its own
+# lines come after them.
+proc settings_text {path} {
+  set text [read [open $path]]
+  regsub -all {\\\n} $text " " text
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*include\s+.*?([A-Za-z_0-9.]+\.mk)\s*$} $line -> included]} {
+      lappend lines {*}[split [settings_text [file join [file dirname $path] $included]] \n]
+    } else {
+      lappend lines $line
+    }
+  }
+  return [join $lines \n]
+}
+set text [settings_text $config]
 foreach line [split $text \n] {
   if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
     set settings($name) [regsub -all {\s+} $value " "]
@@ -52,10 +66,20 @@ set banned {sg13g2_buf_1 sg13g2_inv_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 
 if {![info exists settings(DONT_USE_CELLS)]} {
   set settings(DONT_USE_CELLS) ""
 }
-set listed [lmap cell $banned {expr {$cell in $settings(DONT_USE_CELLS)}}]
-check [expr {1 ni $listed}] "smallest buffer, inverter and delay cells stay open to the flow"
-check [string match *cell_padding.tcl $settings(PRE_DETAIL_PLACE_TCL)] \
-  "room beside the smallest buffer and inverter at detailed placement"
+# On the installed kit the banned cells stay open and get room for their
+# replacements. On the updated kit the flow bars them.
+set updated_kit [info exists settings(LAYER_PARASITICS_FILE)]
+if {$updated_kit} {
+  check [string match *banned_cells.txt* $settings(DONT_USE_CELLS)] \
+    "the kit update's banned cells are barred from the flow ($settings(DONT_USE_CELLS))"
+  check [string match *setRC.tcl $settings(LAYER_PARASITICS_FILE)] \
+    "placement RC of the kit update ($settings(LAYER_PARASITICS_FILE))"
+} else {
+  set listed [lmap cell $banned {expr {$cell in $settings(DONT_USE_CELLS)}}]
+  check [expr {1 ni $listed}] "smallest buffer, inverter and delay cells stay open to the flow"
+  check [string match *cell_padding.tcl $settings(PRE_DETAIL_PLACE_TCL)] \
+    "room beside the smallest buffer and inverter at detailed placement"
+}
 
 # ======================================================================
 # Design
@@ -118,8 +142,18 @@ close $source
 set core_width  [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 set utilization [expr {100.0 * $netlist_area / ($core_width * $core_height)}]
-check [expr {abs($utilization - $settings(CORE_UTILIZATION)) <= 0.5}] \
-  [format "utilization at the floorplan %.2f%% (target %s%%)" $utilization $settings(CORE_UTILIZATION)]
+if {[info exists settings(CORE_SITES)]} {
+  # A grade in another's slot: the core is given, and the utilization follows.
+  set site_width  [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+  set site_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+  check [expr {abs($core_width - $settings(CORE_SITES) * $site_width) < 0.01 &&
+               abs($core_height - $settings(CORE_ROWS) * $site_height) < 0.01}] \
+    [format "core of %s sites by %s rows" $settings(CORE_SITES) $settings(CORE_ROWS)]
+  puts [format "note  utilization at the floorplan %.2f%%, derived from the slot" $utilization]
+} else {
+  check [expr {abs($utilization - $settings(CORE_UTILIZATION)) <= 0.5}] \
+    [format "utilization at the floorplan %.2f%% (target %s%%)" $utilization $settings(CORE_UTILIZATION)]
+}
 set ratio [expr {$core_width / $core_height}]
 check [expr {abs($ratio * $settings(CORE_ASPECT_RATIO) - 1.0) <= 0.01 && $core_width > $core_height}] \
   [format "core %.2f x %.2f um, %.3f:1 with the long side west to east" $core_width $core_height $ratio]
@@ -434,7 +468,8 @@ foreach supply {VDD VSS} {
 }
 
 # The frozen design takes the cells that the kit update will ban, and the
-# ECO replaces them, so they are counted here and not judged.
+# ECO replaces them, so they are counted here and judged only on the
+# updated kit.
 foreach cell $banned {
   set banned_count($cell) 0
 }
@@ -444,7 +479,13 @@ foreach inst [$block getInsts] {
     incr banned_count($master)
   }
 }
-puts "note  cells that the kit update bans: [join [lmap cell $banned {format "%s %d" $cell $banned_count($cell)}] {, }]"
+set banned_text [join [lmap cell $banned {format "%s %d" $cell $banned_count($cell)}] {, }]
+if {$updated_kit} {
+  set banned_total [tcl::mathop::+ {*}[lmap cell $banned {set banned_count($cell)}]]
+  check [expr {$banned_total == 0}] "no cell that the kit update bans ($banned_text)"
+} else {
+  puts "note  cells that the kit update bans: $banned_text"
+}
 
 # ======================================================================
 # Scan chains

@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------
+# config_fast.mk    Layout flow settings of the 140 MHz grade
+# ----------------------------------------------------------------------
+
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
+
+export SDC_FILE        = $(PROJECT_DIR)/constraints/dcu_fast_func.sdc
+export DESIGN_SDC_FILE = $(SDC_FILE)
+
+# ----------------------------------------------------------------------
+# Updated kit
+# ----------------------------------------------------------------------
+
+# Banned cells, placement RC and extraction rules of the kit update,
+# written from the installed kit into FAST_KIT
+FAST_KIT ?= $(PROJECT_DIR)/build/kit_fast
+
+export DONT_USE_CELLS        = $(shell cat $(FAST_KIT)/banned_cells.txt)
+export LAYER_PARASITICS_FILE = $(FAST_KIT)/setRC.tcl
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The slot of the 120 MHz grade: its die of 2075.04 x 1496.88 um, with a
+# core of 4,273 sites by 388 rows inside the same margin.
+export CORE_SITES = 4273
+export CORE_ROWS  = 388

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------
+# path_classes.tcl    Failing setup paths grouped by register class
+# ----------------------------------------------------------------------
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set db_file  $::env(CLASS_DB)
+set sdc      [setting CLASS_SDC $root/constraints/dcu_fast_func.sdc]
+set rc_file  [setting CLASS_RC $root/build/kit_fast/setRC.tcl]
+set stage    [setting CLASS_STAGE placement]
+set limit    [setting CLASS_PATHS 5000]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ======================================================================
+# Design at the slow corner
+# ======================================================================
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+}
+read_db $db_file
+
+# Functional mode. Clocks are propagated once the tree is built.
+set ::clock_tree_built [expr {$stage ne "placement"}]
+set ::env(DCU_SCAN_FREE) 0
+source $sdc
+source $rc_file
+set spef [setting CLASS_SPEF ""]
+if {$spef ne ""} {
+  read_spef $spef
+} elseif {$stage eq "global_route"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+# ======================================================================
+# Classes
+# ======================================================================
+
+# A class is the pair of start and end register names with bit indices
+# and cell suffixes taken off.
+proc class_name {pin} {
+  set name [get_full_name $pin]
+  regsub {\$.*$} $name {} name
+  regsub {/[A-Z_0-9]+$} $name {} name
+  regsub -all {\[[0-9]+\]} $name {} name
+  regsub -all {\.[0-9]+\.} $name {.} name
+  return $name
+}
+
+set paths [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max [setting CLASS_SLACK 0.0]]
+set classes [dict create]
+foreach path $paths {
+  set key "[class_name [get_property $path startpoint]] -> [class_name [get_property $path endpoint]]"
+  set slack [get_property $path slack]
+  if {![dict exists $classes $key]} {
+    dict set classes $key [list $slack 0]
+  }
+  lassign [dict get $classes $key] worst count
+  dict set classes $key [list [expr {min($worst, $slack)}] [incr count]]
+}
+
+puts [format "failing endpoints %d" [llength $paths]]
+puts [format "%-10s %-9s %s" "worst(ns)" endpoints class]
+foreach key [lsort -command {apply {{a b} {
+    upvar classes classes
+    expr {[lindex [dict get $classes $a] 0] < [lindex [dict get $classes $b] 0] ? -1 : 1}
+  }}} [dict keys $classes]] {
+  lassign [dict get $classes $key] worst count
+  puts [format "%-10.3f %-9d %s" $worst $count $key]
+}
