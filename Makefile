@@ -25,7 +25,7 @@ PLACED_V     := $(BUILD)/placed/$(TOP).v
 # the RTL freeze.
 CI_GROUPS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all ci model-test bench place placed-netlist equiv-placed early early-eco layout-picture \
+.PHONY: all ci model-test bench place placed-netlist equiv-placed early early-eco layout-picture fast-layout-picture \
         floorplan-check fast-place fast-floorplan-check early-fast signoff signoff-run signoff-eco-run \
         signoff-fast-run insertion own-checks-run own-checks fast-own-checks kit-check handoff sums clean
 
@@ -172,22 +172,34 @@ signoff: flow-finish
 	$(MAKE) handoff
 	$(MAKE) sums
 
-# Sums of the frozen and ECO layouts, to compare a rebuild with the
-# signed-off ones in runs/handoff.rst
+# Sums of the frozen, ECO and 140 MHz layouts, to compare a rebuild with
+# the signed-off ones in runs/handoff.rst
 LAYOUT_SUMS := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds \
-               $(BUILD)/eco/results/6_final.def $(BUILD)/eco/results/6_final.gds
+               $(BUILD)/eco/results/6_final.def $(BUILD)/eco/results/6_final.gds \
+               $(FAST_FLOW_RESULTS)/6_final.def $(FAST_FLOW_RESULTS)/6_final.gds
 
 # The GDS holds its time of writing, so its sum leaves the dates out.
 sums:
 	@cd $(ROOT) && python3 scripts/layout_sums.py $(patsubst $(ROOT)/%,%,$(LAYOUT_SUMS))
 
-# Picture of the routed frozen layout for the README, drawn by OpenROAD
-PICTURE_EXE ?= openroad
+# Pictures of the routed layouts for the README, drawn by OpenROAD and
+# cut to 64 colours to stay small
+PICTURE_EXE     ?= openroad
+PICTURE_QUANTIZE ?= magick
+
+define layout_picture
+PICTURE_DEF=$(1) PICTURE_PNG=$(BUILD)/$(notdir $(2)) QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_EXE) -no_init -exit flow/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1 || \
+	{ tail -20 $(BUILD)/layout_picture.log; exit 1; }
+$(PICTURE_QUANTIZE) $(BUILD)/$(notdir $(2)) -colors 64 PNG8:$(2)
+ls -l $(2)
+endef
 
 layout-picture: $(FLOW_RESULTS)/6_final.def
-	PICTURE_DEF=$< PICTURE_PNG=$(ROOT)/runs/layout.png QT_QPA_PLATFORM=offscreen \
-		$(PICTURE_EXE) -no_init -exit flow/layout_picture.tcl > $(BUILD)/layout_picture.log 2>&1 || \
-		{ tail -20 $(BUILD)/layout_picture.log; exit 1; }
+	$(call layout_picture,$<,$(ROOT)/runs/layout.png)
+
+fast-layout-picture: $(FAST_FLOW_RESULTS)/6_final.def
+	$(call layout_picture,$<,$(ROOT)/runs/layout_fast.png)
 
 # DEF, GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen and ECO
 # layouts, with their sums, and the SDC read back on the views alone

@@ -112,9 +112,10 @@ proc pin_arrival {pin clock scene} {
 
 proc reference {variable clock} {
   set words [uplevel #0 [list at_mean_arrival $clock]]
-  if {$words ne [set ::$variable]} {
+  if {$words ne [dict get $::source_values $variable]} {
     fail "$variable changed after the SDC set it"
   }
+  set ::$variable $words
   set index [lsearch -exact $words -reference_pin]
   if {$index < 0} {
     fail "$clock has no reference pin: is the tree built?"
@@ -260,6 +261,9 @@ proc resolve {items} {
     } else {
       lappend lines {*}$above {*}[split $text \n]
       set above {}
+      if {[regexp {^set\s} $head]} {
+        uplevel #0 $text
+      }
     }
   }
   lappend lines {*}$above
@@ -269,7 +273,23 @@ proc resolve {items} {
 set channel [open $source]
 set source_text [read $channel]
 close $channel
+
+# An if takes the branch that the source took when it read the if, so
+# the variables that the source sets are cleared here and set again, in
+# order, as their commands are kept.
+set source_values {}
+foreach variable $sdc_globals {
+  if {[regexp -line "^\\s*set\\s+(::)?$variable\\s" $source_text]} {
+    dict set source_values $variable [set ::$variable]
+    unset ::$variable
+  }
+}
 set body [resolve [items $source_text]]
+dict for {variable value} $source_values {
+  if {![info exists ::$variable] || [set ::$variable] ne $value} {
+    fail "$variable of the hand-off SDC differs from the source SDC"
+  }
+}
 
 # The source banner gives way to the hand-off banner.
 set rule "# [string repeat - 70]"
@@ -279,6 +299,18 @@ if {[lindex $body 0] eq $rule && [lindex $body 2] eq $rule} {
 } else {
   set title "Constraints of mode $mode"
 }
+
+# A source joined from several files keeps only the first banner.
+set kept {}
+for {set index 0} {$index < [llength $body]} {incr index} {
+  if {[lindex $body $index] eq $rule && [lindex $body $index+2] eq $rule} {
+    incr index 2
+    continue
+  }
+  lappend kept [lindex $body $index]
+}
+set body $kept
+
 set database $::env(VIEWS_DB)
 set digest [lindex [exec sha256sum $database] 0]
 set header [list $rule \

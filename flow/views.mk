@@ -2,24 +2,58 @@
 # views.mk    Hand-off views of the routed block
 # ----------------------------------------------------------------------
 
-VIEWS_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
-VIEWS_DIR      ?= $(BUILD)/views
-VIEWS_WORK     := $(VIEWS_DIR)/work
-VIEWS_SOURCE   ?= $(FLOW_RESULTS)
-VIEWS_RC       ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-VIEWS_RULES    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-VIEWS_TCL      := $(VIEWS_FLOW_DIR)/views.tcl
-VIEWS_RUN       = $(LAYOUT_TOOL) -exit -no_splash -no_init $(VIEWS_TCL)
-VIEWS_SDC_TCL  := $(VIEWS_FLOW_DIR)/handoff_sdc.tcl
-VIEWS_CHECK    := $(ROOT)/scripts/check_handoff_sdc.tcl
-VIEWS_MODES    := func shift
-STA            ?= sta
+VIEWS_FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+VIEWS_PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEWS_TCL         := $(VIEWS_FLOW_DIR)/views.tcl
+VIEWS_RUN          = $(LAYOUT_TOOL) -exit -no_splash -no_init $(VIEWS_TCL)
+VIEWS_NETLIST_TCL := $(VIEWS_FLOW_DIR)/views_netlist.tcl
+VIEWS_SDC_TCL     := $(VIEWS_FLOW_DIR)/handoff_sdc.tcl
+VIEWS_CHECK       := $(ROOT)/scripts/check_handoff_sdc.tcl
+VIEWS_MODES       := func shift
+STA               ?= sta
+
+# ======================================================================
+# Levels
+# ======================================================================
+
+# Routed database, folder, kit RC and extraction rules, and the source
+# SDC of each mode. The 140 MHz grade's functional SDC sources the
+# 120 MHz one beside it, so its views read the two joined.
+VIEWS_LEVEL ?= base
+
+VIEWS_SOURCE_base    ?= $(FLOW_RESULTS)
+VIEWS_DIR_base       ?= $(BUILD)/views
+VIEWS_RC_base        ?= $(VIEWS_PLATFORM)/setRC.tcl
+VIEWS_RULES_base     ?= $(VIEWS_PLATFORM)/rcx_patterns.rules
+VIEWS_SDC_base_func  ?= $(ROOT)/constraints/dcu_func.sdc
+VIEWS_SDC_base_shift ?= $(ROOT)/constraints/dcu_shift.sdc
+
+VIEWS_SOURCE_eco     ?= $(BUILD)/eco/results
+VIEWS_DIR_eco        ?= $(BUILD)/views_eco
+VIEWS_RC_eco         ?= $(BUILD)/eco/kit/setRC.tcl
+VIEWS_RULES_eco      ?= $(BUILD)/eco/kit/IHP_rcx_patterns.rules
+VIEWS_SDC_eco_func   ?= $(ROOT)/constraints/dcu_func.sdc
+VIEWS_SDC_eco_shift  ?= $(ROOT)/constraints/dcu_shift.sdc
+
+VIEWS_SOURCE_fast    ?= $(FAST_FLOW_RESULTS)
+VIEWS_DIR_fast       ?= $(BUILD)/views_fast
+VIEWS_RC_fast        ?= $(FAST_KIT)/setRC.tcl
+VIEWS_RULES_fast     ?= $(FAST_KIT)/IHP_rcx_patterns.rules
+VIEWS_SDC_fast_func  ?= $(FAST_SYNTH_SDC)
+VIEWS_SDC_fast_shift ?= $(ROOT)/constraints/dcu_shift.sdc
+
+VIEWS_SOURCE    ?= $(VIEWS_SOURCE_$(VIEWS_LEVEL))
+VIEWS_DIR       ?= $(VIEWS_DIR_$(VIEWS_LEVEL))
+VIEWS_RC        ?= $(VIEWS_RC_$(VIEWS_LEVEL))
+VIEWS_RULES     ?= $(VIEWS_RULES_$(VIEWS_LEVEL))
+VIEWS_SDC_func  ?= $(VIEWS_SDC_$(VIEWS_LEVEL)_func)
+VIEWS_SDC_shift ?= $(VIEWS_SDC_$(VIEWS_LEVEL)_shift)
+VIEWS_WORK      := $(VIEWS_DIR)/work
 
 # ======================================================================
 # Libraries by corner
 # ======================================================================
 
-VIEWS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 VIEWS_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 VIEWS_SRAMS    := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
@@ -60,7 +94,7 @@ $(VIEWS_SUMS): $(VIEWS) $(ROOT)/scripts/layout_sums.py
 	cd $(VIEWS_DIR) && python3 $(ROOT)/scripts/layout_sums.py $(notdir $(VIEWS)) > $(@F)
 
 # ======================================================================
-# Copies of the layout and netlist
+# Copies of the layout, and the netlist
 # ======================================================================
 
 $(VIEWS_DIR)/$(TOP).def: $(VIEWS_SOURCE)/6_final.def
@@ -71,9 +105,14 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_SOURCE)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).v: $(VIEWS_SOURCE)/6_final.v
-	mkdir -p $(@D)
-	cp $< $@
+# The flow's netlist leaves out the antenna diodes with the fill, and the
+# parasitics name the diodes' pins, so the netlist is written again.
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_NETLIST_TCL)
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_THREADS=$(THREADS) VIEWS_DB=$< VIEWS_NETLIST=$@ \
+		$(LAYOUT_TOOL) -exit -no_splash -no_init $(VIEWS_NETLIST_TCL) \
+		> $(VIEWS_WORK)/netlist.log 2>&1 || { tail -20 $(VIEWS_WORK)/netlist.log; exit 1; }
+	grep '^netlist:' $(VIEWS_WORK)/netlist.log
 
 # ======================================================================
 # Abstract
@@ -89,11 +128,12 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_TCL)
 # ======================================================================
 
 # The model would count the driving cell of every input into its arcs.
-$(VIEWS_WORK)/func_views.sdc: $(ROOT)/constraints/dcu_func.sdc
+$(VIEWS_WORK)/func_views.sdc: $(VIEWS_SDC_func)
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_WORK)/func_views.sdc $(VIEWS_TCL) $(VIEWS_WORK)/rules_%.rules
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_WORK)/func_views.sdc $(VIEWS_TCL) \
+		$(VIEWS_RC) $(VIEWS_WORK)/rules_%.rules
 	VIEWS_NAME=$(TOP) VIEWS_CORNER=$* VIEWS_THREADS=$(THREADS) VIEWS_DB=$< \
 	VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SDC=$(VIEWS_WORK)/func_views.sdc \
 	VIEWS_RC=$(VIEWS_RC) VIEWS_RULES=$(VIEWS_WORK)/rules_$*.rules \
@@ -111,17 +151,21 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_DIR)/$(TOP)_%.lib
 # Reference pins are chosen at the corners whose parasitics are handed off.
 VIEWS_SDC_CORNERS := slow fast
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(ROOT)/constraints/dcu_%.sdc $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SDC_TCL) \
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SDC_TCL) \
 		$(foreach corner,$(VIEWS_SDC_CORNERS),$(call views_spef,$(corner)))
 	mkdir -p $(VIEWS_WORK)
 	VIEWS_NAME=$(TOP) VIEWS_MODE=$* VIEWS_THREADS=$(THREADS) VIEWS_ROOT=$(ROOT) \
-	VIEWS_DB=$(VIEWS_SOURCE)/6_final.odb VIEWS_SDC=$< VIEWS_HANDOFF=$@ \
+	VIEWS_DB=$(VIEWS_SOURCE)/6_final.odb VIEWS_SDC=$(VIEWS_SDC_$*) VIEWS_HANDOFF=$@ \
 	VIEWS_CORNERS="$(VIEWS_SDC_CORNERS)" \
 	$(foreach corner,$(VIEWS_SDC_CORNERS),VIEWS_LIBS_$(corner)="$(VIEWS_LIBS_$(corner))" \
 		VIEWS_SPEF_$(corner)=$(call views_spef,$(corner))) \
 		$(LAYOUT_TOOL) -exit -no_splash -no_init $(VIEWS_SDC_TCL) \
 		> $(VIEWS_WORK)/$*_sdc.log 2>&1 || { tail -20 $(VIEWS_WORK)/$*_sdc.log; exit 1; }
 	grep -E '^$*( [a-z]+)?:' $(VIEWS_WORK)/$*_sdc.log
+
+# Source SDC of each mode
+$(VIEWS_DIR)/$(TOP)_func.sdc:  $(VIEWS_SDC_func)
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_SDC_shift)
 
 # ======================================================================
 # Read-back of the constraints on the hand-off views alone
@@ -150,20 +194,26 @@ views-check: views
 		$(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/check_$(mode)_slow.log $(VIEWS_WORK)/check_$(mode)_fast.log)
 
 # ======================================================================
-# Views of the kit-update ECO, with the updated RC and extraction rules
+# Views of the kit-update ECO and of the 140 MHz grade
 # ======================================================================
 
-ECO_VIEWS_SOURCE ?= $(BUILD)/eco/results
-ECO_VIEWS_KIT    ?= $(BUILD)/eco/kit
-ECO_VIEWS_DIR    ?= $(BUILD)/views_eco
-ECO_VIEWS_ARGS    = VIEWS_SOURCE=$(ECO_VIEWS_SOURCE) VIEWS_DIR=$(ECO_VIEWS_DIR) \
-                    VIEWS_RC=$(ECO_VIEWS_KIT)/setRC.tcl VIEWS_RULES=$(ECO_VIEWS_KIT)/IHP_rcx_patterns.rules
+# Each level's settings go to its own make, so that none of another
+# level's given on the command line reaches it.
+views_args = VIEWS_LEVEL=$(1) \
+             $(foreach item,SOURCE DIR RC RULES,VIEWS_$(item)=$(VIEWS_$(item)_$(1))) \
+             $(foreach mode,$(VIEWS_MODES),VIEWS_SDC_$(mode)=$(VIEWS_SDC_$(1)_$(mode)))
 
-.PHONY: eco-views eco-views-check handoff-check
+.PHONY: eco-views eco-views-check fast-views fast-views-check handoff-check
 eco-views:
-	$(MAKE) views $(ECO_VIEWS_ARGS)
+	$(MAKE) views $(call views_args,eco)
 
 eco-views-check:
-	$(MAKE) views-check $(ECO_VIEWS_ARGS)
+	$(MAKE) views-check $(call views_args,eco)
 
-handoff-check: views-check eco-views-check
+fast-views:
+	$(MAKE) views $(call views_args,fast)
+
+fast-views-check:
+	$(MAKE) views-check $(call views_args,fast)
+
+handoff-check: views-check eco-views-check fast-views-check

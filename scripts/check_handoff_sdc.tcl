@@ -36,19 +36,19 @@ proc warnings {text} {
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(CHECK_NETLIST)
-link_design $top
-
-# The netlist leaves out the antenna diodes, whose pins the parasitics
-# still name. Any other name that the netlist lacks fails.
-set diodes 0
-foreach line [warnings [captured [list read_spef $::env(CHECK_SPEF)]]] {
-  if {[regexp {(net|instance) ANTENNA_\d+(:\w+)? not found} $line]} {
-    incr diodes
-  } else {
-    failed "parasitics: $line"
-  }
+foreach line [warnings [captured [list read_verilog $::env(CHECK_NETLIST)]]] {
+  failed "netlist: $line"
 }
+foreach line [warnings [captured [list link_design $top]]] {
+  failed "netlist: $line"
+}
+
+# Every name of the parasitics that the netlist lacks fails, the pins of
+# antenna diodes among them.
+foreach line [warnings [captured [list read_spef $::env(CHECK_SPEF)]]] {
+  failed "parasitics: $line"
+}
+set diodes [llength [get_cells -quiet -filter "ref_name =~ *antenna*" *]]
 
 # ======================================================================
 # Constraints
@@ -110,7 +110,7 @@ foreach side {max min} {
   }
 }
 
-puts [format "handoff %s %s: setup %s ns, hold %s ns, %d antenna diode warnings" \
+puts [format "handoff %s %s: setup %s ns, hold %s ns, %d antenna diodes in the netlist" \
   $mode $corner $slack(max) $slack(min) $diodes]
 if {$::failures} {
   puts "FAIL  $mode $corner: $::failures failures"
