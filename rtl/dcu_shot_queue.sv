@@ -8,6 +8,7 @@ module dcu_shot_queue (
     input  logic        scan_en,
 
     input  logic        push_valid,
+    input  logic        push_next,
     input  logic [63:0] push_data,
 
     output logic        head_valid,
@@ -25,7 +26,7 @@ module dcu_shot_queue (
     logic       stored;
     logic       pop;
     logic       read_now;
-    logic       ram_enable;
+    logic       ram_gate_enable;
     logic       state_enable;
 
     // The pointers carry a wrap bit, so equal pointers mean an empty array.
@@ -39,8 +40,19 @@ module dcu_shot_queue (
     // edge, so the read data can go straight into it.
     assign read_now = stored & ~read_pending & (~head_valid | head_ready);
 
-    assign ram_enable   = push_valid | read_now;
     assign state_enable = push_valid | read_now | read_pending | pop;
+
+    // The macro gate is clocked early for SRAM hold, so its enable must
+    // come straight from a register. That register is set one cycle ahead
+    // of every macro access, for a push by push_next and for a read by a
+    // word stored or pushed in the cycle before.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_gate_enable <= 1'b0;
+        end else begin
+            ram_gate_enable <= push_next | push_valid | stored;
+        end
+    end
 
     // ------------------------------------------------------------------
     // Clock gates
@@ -55,7 +67,7 @@ module dcu_shot_queue (
 
     dcu_clock_gate u_gate_ram (
         .clk         (clk),
-        .enable      (ram_enable),
+        .enable      (ram_gate_enable),
         .test_enable (scan_en),
         .gated_clk   (ram_clk)
     );
