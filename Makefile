@@ -114,11 +114,20 @@ OWN_RESULTS ?= $(FLOW_RESULTS)
 OWN_CONFIG  ?= $(FLOW_CONFIG)
 OWN_SDC     ?= $(ROOT)/constraints/dcu_func.sdc
 OWN_CHECKS  ?= $(BUILD)/checks/final
+OWN_SIGNOFF ?= $(BUILD)/signoff/dcu
+
+# Insertion delay and SRAM lead are read on sign-off's parasitics of each
+# corner, whose capacitance is that of the nominal rules times 1.12 at
+# slow and 0.88 at fast.
+OWN_SPEF_slow := slow_1p08V_125C.spef
+OWN_SPEF_fast := fast_1p32V_m40C.spef
 
 insertion:
 	mkdir -p $(OWN_CHECKS)
 	for corner in slow fast; do \
-		CHECK_CORNER=$$corner CHECK_DEF=$(OWN_RESULTS)/6_final.def CHECK_SPEF=$(OWN_RESULTS)/6_final.spef \
+		spef=$(OWN_SIGNOFF)/parasitics/$$(test $$corner = slow && echo $(OWN_SPEF_slow) || echo $(OWN_SPEF_fast)); \
+		test -s $$spef || { echo "FAIL  no sign-off parasitics $$spef"; exit 1; }; \
+		CHECK_CORNER=$$corner CHECK_DEF=$(OWN_RESULTS)/6_final.def CHECK_SPEF=$$spef \
 		CHECK_SDC=$(OWN_SDC) $(LAYOUT_TOOL) -exit -no_splash -no_init scripts/check_insertion.tcl \
 		> $(OWN_CHECKS)/check_insertion_$$corner.log 2>&1; status=$$?; \
 		grep -v '^\[INFO\|^read ' $(OWN_CHECKS)/check_insertion_$$corner.log | sed -n '/^corner /,$$p'; \
@@ -141,7 +150,8 @@ own-checks: flow-finish
 # its layout, its flow logs and its sign-off run.
 FAST_CHECKS := $(BUILD)/checks/fast
 FAST_OWN     = OWN_RESULTS=$(FAST_FLOW_RESULTS) OWN_CONFIG=$(FAST_FLOW_CONFIG) \
-               OWN_SDC=$(ROOT)/constraints/dcu_fast_func.sdc OWN_CHECKS=$(FAST_CHECKS)
+               OWN_SDC=$(ROOT)/constraints/dcu_fast_func.sdc OWN_CHECKS=$(FAST_CHECKS) \
+               OWN_SIGNOFF=$(BUILD)/signoff/dcu_fast
 
 fast-own-checks: fast-flow-finish
 	mkdir -p $(FAST_CHECKS)

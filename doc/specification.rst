@@ -250,6 +250,14 @@ Network-on-Chip for Efficient SoC Communication", in which a FIFO's clock
 runs only during a read or a write, extended by the capture cycle that an
 SRAM's registered read needs.
 
+The SRAM gate of each queue opens from a register that is set one cycle
+before every access, by a push that is due or a word that is stored. The
+gate is clocked about 1 ns before the queue's registers for SRAM hold
+(section 2.2), so an enable formed from the pointers in the same cycle
+would lose that skew. The macros then see clock edges with their enables
+low while a stored word waits at a stalled head, which changes neither
+their contents nor their outputs.
+
 4 Timing budgets
 ================
 
@@ -281,7 +289,7 @@ Utilization is the area of the synthesized cells and macros over the core
 area and starts at 54%. The synthesized cells take 700,861 um2 and the
 macros 921,480 um2, so the core is 2051.04 x 1466.64 um (3.01 mm2, whole
 sites and rows) and the die, with a margin of 12 um beside the core and
-15.12 um above and below it, 2075.04 x 1496.88 um (3,106,060 um2). The
+15.12 um above and below it, 2075.04 x 1496.88 um (3,106,086 um2). The
 macros follow the data flow: the input queue
 pair along the north edge at its west end in R0, the output queue pair along
 the south edge at its east end in MX, and the four residual banks as a 2 x 2
@@ -326,3 +334,40 @@ missing. The SRAM inputs meet hold by clock skew (section 2.2), so no
 delay cell is needed at the macros. Setup margin is kept for the 10% more
 wire capacitance: the repair keeps 60% of the slew limit in hand, so that
 no long net hangs on a small driver.
+
+8 The 140 MHz grade
+===================
+
+A second speed grade of the same RTL runs ``core_clk`` at 140 MHz
+(7.143 ns, setup uncertainty 0.214 ns), which gives 35 Mshot/s at one shot
+per four cycles. The fabric clock, the shift mode, the port budgets, the
+insertion limit, the layers and the IR limit are those of the 120 MHz
+grade. The grade is built on the kit as updated: the five banned cells
+are barred from synthesis and from the flow, and the placement RC and the
+extraction rules at every corner carry the 10% higher capacitance.
+
+The grade fits the slot of the 120 MHz layout: the same die and core, the
+same pins in their sides and order, and the same TopMetal1 straps. The
+floorplan, macro, pin, grid and clock scripts are those of section 5, so
+the starting utilization is derived. Synthesis at 7.143 ns gives about
+48,800 cells, and cells and macros fill 54.85% of the core at the
+floorplan.
+
+The read path of section 2.1 has less room at this period. The table
+below repeats it for the worst macro.
+
+.. table:: Read path of the 140 MHz grade at the slow corner
+
+   ================================== ==========
+   Item                               ns
+   ================================== ==========
+   Period                             7.143
+   Clock-to-output, 6.70 with 5%      -7.035
+   Setup uncertainty                  -0.214
+   Scan flop setup                    -0.400
+   Margin at zero skew                -0.506
+   Margin with the macro 0.7 ns early 0.194
+   ================================== ==========
+
+The SRAM clock lead therefore carries the read path as well as the hold
+into the macros, and the lead's floor of 0.7 ns stays as at 120 MHz.

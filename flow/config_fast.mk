@@ -13,10 +13,12 @@ export DESIGN_SDC_FILE = $(SDC_FILE)
 
 # Banned cells, placement RC and extraction rules of the kit update,
 # written from the installed kit into FAST_KIT
-FAST_KIT ?= $(PROJECT_DIR)/build/kit_fast
+export FAST_KIT ?= $(PROJECT_DIR)/build/kit_fast
 
 export DONT_USE_CELLS        = $(shell cat $(FAST_KIT)/banned_cells.txt)
-export LAYER_PARASITICS_FILE = $(FAST_KIT)/setRC.tcl
+
+# The updated RC at each corner as sign-off extracts it
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/corner_rc.tcl
 
 # ----------------------------------------------------------------------
 # Floorplan

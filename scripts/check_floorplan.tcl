@@ -72,7 +72,8 @@ set updated_kit [info exists settings(LAYER_PARASITICS_FILE)]
 if {$updated_kit} {
   check [string match *banned_cells.txt* $settings(DONT_USE_CELLS)] \
     "the kit update's banned cells are barred from the flow ($settings(DONT_USE_CELLS))"
-  check [string match *setRC.tcl $settings(LAYER_PARASITICS_FILE)] \
+  check [expr {[string match *corner_rc.tcl $settings(LAYER_PARASITICS_FILE)] ||
+               [string match *setRC.tcl $settings(LAYER_PARASITICS_FILE)]}] \
     "placement RC of the kit update ($settings(LAYER_PARASITICS_FILE))"
 } else {
   set listed [lmap cell $banned {expr {$cell in $settings(DONT_USE_CELLS)}}]

@@ -175,6 +175,12 @@ def placement_rc(installed, updated, flow_logs):
                if log.name != "6_1_merge.log" and not any(name in log.read_text() for name in names)]
     check(bool(logs) and not missing, f"{len(logs)} flow stages read {updated.name} ({missing})")
 
+    # The flow scales it per corner as sign-off scales the rules.
+    unscaled = [log.name for log in logs
+                if log.name != "6_1_merge.log" and "1.12 at slow, 0.88 at fast" not in log.read_text()]
+    check(bool(logs) and not unscaled,
+          f"{len(logs)} flow stages time 1.12 and 0.88 times its capacitance at slow and fast ({unscaled})")
+
 
 def main():
     parser = argparse.ArgumentParser()

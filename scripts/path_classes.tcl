@@ -29,9 +29,19 @@ set ::clock_tree_built [expr {$stage ne "placement"}]
 set ::env(DCU_SCAN_FREE) 0
 source $sdc
 source $rc_file
-set spef [setting CLASS_SPEF ""]
+set spef  [setting CLASS_SPEF ""]
+set rules [setting CLASS_RULES ""]
 if {$spef ne ""} {
   read_spef $spef
+} elseif {$rules ne ""} {
+  # Extraction alone does not annotate the timer: the parasitics are
+  # written and read back.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  set spef_file [file join [setting TMPDIR /tmp] path_classes_[pid].spef]
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
 } elseif {$stage eq "global_route"} {
   estimate_parasitics -global_routing
 } else {
