@@ -150,7 +150,9 @@ if {[info exists settings(CORE_SITES)]} {
   check [expr {abs($core_width - $settings(CORE_SITES) * $site_width) < 0.01 &&
                abs($core_height - $settings(CORE_ROWS) * $site_height) < 0.01}] \
     [format "core of %s sites by %s rows" $settings(CORE_SITES) $settings(CORE_ROWS)]
-  puts [format "note  utilization at the floorplan %.2f%%, derived from the slot" $utilization]
+  check [expr {[info exists settings(CORE_UTILIZATION_MAX)] && $utilization <= $settings(CORE_UTILIZATION_MAX)}] \
+    [format "utilization at the floorplan %.2f%%, derived from the slot (at most %s%%)" $utilization \
+      [expr {[info exists settings(CORE_UTILIZATION_MAX)] ? $settings(CORE_UTILIZATION_MAX) : "unset"}]]
 } else {
   check [expr {abs($utilization - $settings(CORE_UTILIZATION)) <= 0.5}] \
     [format "utilization at the floorplan %.2f%% (target %s%%)" $utilization $settings(CORE_UTILIZATION)]
