@@ -55,6 +55,13 @@ export CORNERS = slow fast
 # Core of 1.4:1 (height over width below) at 54% of cells and macros.
 export CORE_UTILIZATION   = 54
 export CORE_ASPECT_RATIO  = 0.7143
+
+# The outline was frozen with the RTL of release 1.0: a core of 4,273
+# sites by 388 rows, 2051.04 x 1466.64 um in a die of 2075.04 x 1496.88 um.
+# It is the slot of the chip for both grades, so later netlists keep it
+# and the floorplan check holds their utilization to the target.
+export CORE_SITES = 4273
+export CORE_ROWS  = 388
 export CORE_MARGIN        = 12
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -24,12 +24,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/corner_rc.tcl
 # Floorplan
 # ----------------------------------------------------------------------
 
-# The slot of the 120 MHz grade: its die of 2075.04 x 1496.88 um, with a
-# core of 4,273 sites by 388 rows inside the same margin.
-export CORE_SITES = 4273
-export CORE_ROWS  = 388
-
-# The utilization follows from the netlist. The floorplan check fails it
-# past 56%, two points over the 120 MHz grade's target, whose layout
-# routed clean at 62% with the tree and repairs in.
+# The grade takes the 120 MHz grade's core, so the utilization follows
+# from the netlist. The floorplan check fails it past 56%, two points
+# over the 120 MHz grade's target, whose layout routed clean at 62% with
+# the tree and repairs in.
 export CORE_UTILIZATION_MAX = 56

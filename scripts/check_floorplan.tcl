@@ -144,15 +144,21 @@ set core_width  [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 set utilization [expr {100.0 * $netlist_area / ($core_width * $core_height)}]
 if {[info exists settings(CORE_SITES)]} {
-  # A grade in another's slot: the core is given, and the utilization follows.
+  # The core is the frozen slot, and the utilization follows.
   set site_width  [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
   set site_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
   check [expr {abs($core_width - $settings(CORE_SITES) * $site_width) < 0.01 &&
                abs($core_height - $settings(CORE_ROWS) * $site_height) < 0.01}] \
     [format "core of %s sites by %s rows" $settings(CORE_SITES) $settings(CORE_ROWS)]
-  check [expr {[info exists settings(CORE_UTILIZATION_MAX)] && $utilization <= $settings(CORE_UTILIZATION_MAX)}] \
-    [format "utilization at the floorplan %.2f%%, derived from the slot (at most %s%%)" $utilization \
-      [expr {[info exists settings(CORE_UTILIZATION_MAX)] ? $settings(CORE_UTILIZATION_MAX) : "unset"}]]
+  if {[info exists settings(CORE_UTILIZATION_MAX)]} {
+    check [expr {$utilization <= $settings(CORE_UTILIZATION_MAX)}] \
+      [format "utilization at the floorplan %.2f%%, derived from the slot (at most %s%%)" $utilization \
+        $settings(CORE_UTILIZATION_MAX)]
+  } else {
+    check [expr {abs($utilization - $settings(CORE_UTILIZATION)) <= 0.5}] \
+      [format "utilization at the floorplan %.2f%% in the frozen outline (target %s%%)" $utilization \
+        $settings(CORE_UTILIZATION)]
+  }
 } else {
   check [expr {abs($utilization - $settings(CORE_UTILIZATION)) <= 0.5}] \
     [format "utilization at the floorplan %.2f%% (target %s%%)" $utilization $settings(CORE_UTILIZATION)]
