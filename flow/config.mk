@@ -83,6 +83,10 @@ export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pin_place.tcl
+
+# Pin placement frozen with the outline, written from the routed DEF of
+# release 1.0 by scripts/freeze_pins.py
+export PINS_FROZEN = $(FLOW_DIR)/pins_frozen.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/placement_checks.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/cell_padding.tcl
 

@@ -2,6 +2,15 @@
 # pin_place.tcl    Pin sides by interface
 # ----------------------------------------------------------------------
 
+# The pins were frozen with the outline at release 1.0, so that both
+# grades fit one slot of the chip. The rules below made them, and still
+# serve when no frozen placement is given.
+if {[info exists ::env(PINS_FROZEN)] && $::env(PINS_FROZEN) ne ""} {
+  source $::env(PINS_FROZEN)
+  puts "Pins: [llength [[ord::get_db_block] getBTerms]] block pins, placed from $::env(PINS_FROZEN)"
+  return
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
