@@ -46,15 +46,15 @@ start  = "build/flow/results/ihp-sg13g2/echinus_dcu/base/6_final.def"
 keep   = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "kit update ECO: timing repair under the new RC with the placement held"
 
-# At least 95% of the frozen design's 59,017 instances (fill aside) stay
-# where they were: at most 2,950 may move, and none is taken out.
+# At least 95% of the frozen design's 59,309 instances (fill aside) stay
+# where they were: at most 2,965 may move, and none is taken out.
 [[goal]]
 figure = "cells_removed"
 max    = 0
 
 [[goal]]
 figure = "cells_moved"
-max    = 2950
+max    = 2965
 
 # ----------------------------------------------------------------------
 # Modes
