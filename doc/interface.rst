@@ -328,14 +328,9 @@ Shots inside the block are lost, ``shot_out_valid`` falls and
 ``shot_in_ready`` stays low until the host sets RUN again. The fabric
 domain keeps running: ``CORE_RESET_SEEN`` is set, a transfer that is
 waiting for the core gets ERROR, and transfers to core addresses get ERROR
-until the core's reset has ended on the fabric side. A transfer to a core
-address whose address phase ends at the fourth rising edge of ``hclk``
-after ``core_rst_n`` rises, or earlier, gets ERROR. One whose address phase
-ends at the sixth edge or later is performed. At the fifth edge either
-outcome is allowed. ``CORE_IN_RESET`` reads 1 from at most three ``hclk``
-edges after ``core_rst_n`` falls until four or five edges after it rises. A transfer whose
-acknowledge reached the fabric side before the reset completes normally,
-and a read returns the data that was read.
+until the core's reset has ended on the fabric side (section 5.1). A
+transfer whose acknowledge reached the fabric side before the reset
+completes normally, and a read returns the data that was read.
 
 A fabric reset ends any AHB transfer and clears ``HOST`` and
 ``ahb_hreadyout`` goes high. The core keeps running and keeps its
@@ -344,12 +339,92 @@ still be performed. After the reset, the first new access waits until the
 previous handshake with the core is complete. The minimum lengths cover a
 synchronizer on the far side, the longest core access and the handshake's
 return, so a transfer in the first cycle after either reset ends gets the
-response given above.
+response given in section 5.1.
 
 ``hresetn`` must be released synchronously to ``hclk`` because the AHB
 slave is reset directly by it: a transfer in the first cycle after the
 release is then seen and performed. ``hclk`` must run while ``hresetn`` is
 low, and ``core_clk`` while ``core_rst_n`` is low.
+
+A core reset shorter than the minimum also clears every core register, and
+a transfer answered with ERROR is not performed after it when the pulse is
+longer than two ``hclk`` periods less two ``core_clk`` periods (16.7 ns at
+120 and 60 MHz) by more than a setup time. After a shorter pulse a write
+answered with ERROR can still be performed once the core leaves reset, and
+a pulse below the flip-flops' minimum reset pulse width has no defined
+outcome.
+
+5.1 Edges after a reset
+-----------------------
+
+The figures of this section count rising edges of one clock. Edge 1 is the
+first rising edge after the reset pin changes, and a transfer is placed at
+the edge that ends its address phase. A ``HOST`` read returns the flags as
+they stood just before that edge. A core register is any core address
+except GRID, whose accesses also wait for the residual banks. The figures
+hold when the pin changes more than a flip-flop's setup or recovery time
+before edge 1, which a release of ``hresetn`` on ``hclk`` meets by design. A
+change of ``core_rst_n`` closer to an ``hclk`` edge can be seen one edge
+later on the fabric side. A transfer to a core address at the fifth
+``hclk`` edge after ``core_rst_n`` rises may then still get ERROR, and one
+at the sixth edge is always performed.
+
+The outcome at each edge is given below. Edges are those of ``hclk``
+except in the row that names ``core_clk``.
+
+.. table:: Edges after a reset
+
+   ==================== ===================================== ====== ================================================
+   Change               Port or transfer                      Edge   Outcome
+   ==================== ===================================== ====== ================================================
+   ``core_rst_n`` falls ``shot_in_ready``, ``shot_out_valid`` none   Low at once
+   ``core_rst_n`` falls Core address                          1 on   ERROR
+   ``core_rst_n`` falls ``HOST`` read                         1, 2   Flags as before the fall
+   ``core_rst_n`` falls ``HOST`` read                         3 on   ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` read 1
+   ``core_rst_n`` rises Core address                          1 to 4 ERROR
+   ``core_rst_n`` rises Core address                          5 on   Performed
+   ``core_rst_n`` rises ``HOST`` read                         1 to 4 ``CORE_IN_RESET`` reads 1
+   ``core_rst_n`` rises ``HOST`` read                         5 on   ``CORE_IN_RESET`` reads 0
+   ``core_rst_n`` rises ``shot_in_ready``, ``core_clk``       15 + n High after this edge, RUN written at edge 5
+   ``hresetn`` falls    ``ahb_hreadyout``, ``ahb_hresp``,     none   1, 0 and 0 at once
+                        ``ahb_hrdata``
+   ``hresetn`` rises    ``HOST``                              1 on   Performed with no wait state
+   ``hresetn`` rises    Core register                         1      Performed with six wait states
+   ``hresetn`` rises    Core register                         2 on   Performed with five wait states
+   ==================== ===================================== ====== ================================================
+
+Inside the block the core domain leaves reset at ``core_clk`` edge 2
+after ``core_rst_n`` rises. No port shows this edge, because the first
+transfer that can reach the core is placed at ``hclk`` edge 5, and at 120
+and 60 MHz the core takes it no earlier than ``core_clk`` edge 12.
+
+A transfer to a core register raises its request to the core at the
+``hclk`` edge after its address phase when the bridge is idle. The core
+takes the request at the second ``core_clk`` edge after that, performs it
+and acknowledges at the fourth, and the fabric side sees the acknowledge
+at the second ``hclk`` edge after that. At 120 and 60 MHz the transfer
+therefore ends after five wait states at any phase of the two clocks. A
+crossing takes one edge more when the edge that launches it falls within
+a setup time of the capturing clock's edge. After ``hresetn`` rises the
+bridge is idle from ``hclk`` edge 2, so a transfer at edge 1 has one wait
+state more. These counts assume that no core access was in progress when
+the fabric reset fell.
+
+A write of CTRL that sets RUN raises ``shot_in_ready`` at the fifth
+``core_clk`` edge after the ``hclk`` edge of its request, and a shot can be
+accepted at the edge after that. A core reset clears RUN, so the first
+write that can set it again is placed at ``hclk`` edge 5 after
+``core_rst_n`` rises and makes its request at edge 6. With ``hclk`` running
+at 60 MHz and ``core_clk`` at 120 MHz, ``shot_in_ready`` is then first high
+after ``core_clk`` edge 15 + n, where n (0, 1 or 2) is the number of rising
+edges of ``core_clk`` between the release and ``hclk`` edge 1. Each later
+``hclk`` edge of the write adds two ``core_clk`` edges.
+
+When both resets are released, the figures of each apply. A ``HOST`` read
+at ``hclk`` edge 1 after ``hresetn`` rises returns ``CORE_IN_RESET`` as
+given for ``core_rst_n``. ``CORE_RESET_SEEN`` reads 1 after the fabric
+reset when that edge 1 is at or before edge 4 after ``core_rst_n`` rises,
+and 0 when it comes later.
 
 6 Requests that meet
 ====================

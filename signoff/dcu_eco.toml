@@ -150,6 +150,17 @@ modes     = ["shift"]
 output_ns = [0.0, 10.0]
 
 # ----------------------------------------------------------------------
+# Reset release bench
+# ----------------------------------------------------------------------
+
+# Release edges of both resets and short core reset pulses, at the
+# ports alone (Interface Specification, section 5)
+[[extra_bench]]
+top      = "dcu_reset_release_tb"
+files    = ["tb/models/sg13g2_slgcp_1.v", "tb/dcu_reset_release_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+# ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
 
