@@ -29,3 +29,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/corner_rc.tcl
 # over the 120 MHz grade's target, whose layout routed clean at 62% with
 # the tree and repairs in.
 export CORE_UTILIZATION_MAX = 56
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Hold is repaired 0.15 ns ahead. At 0.1 ns the last global-route repair
+# left a scan input into a late-clocked queue flop at +0.009 ns at
+# sign-off (run F4), since routing moves the fast corner's clock arrivals.
+export HOLD_SLACK_MARGIN = 0.15

@@ -15,12 +15,19 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # ======================================================================
-# Design at the slow corner
+# Design at one corner
 # ======================================================================
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Setup at the slow corner, or hold at the fast one
+set check [setting CLASS_CHECK max]
+if {$check eq "max"} {
+  lassign {slow_1p08V_125C slow_1p08V_125C} cell_corner sram_corner
+} else {
+  lassign {fast_1p32V_m40C fast_1p32V_m55C} cell_corner sram_corner
+}
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
-  read_liberty $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+  read_liberty $sram_dir/lib/${sram}_$sram_corner.lib
 }
 read_db $db_file
 
@@ -48,8 +55,8 @@ if {$spef ne ""} {
   estimate_parasitics -placement
 }
 
-report_worst_slack -max -digits 3
-report_tns -digits 3
+report_worst_slack -$check -digits 3
+report_tns -$check -digits 3
 
 # ======================================================================
 # Classes
@@ -66,7 +73,7 @@ proc class_name {pin} {
   return $name
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max [setting CLASS_SLACK 0.0]]
+set paths [find_timing_paths -path_delay $check -group_path_count $limit -endpoint_path_count 1 -slack_max [setting CLASS_SLACK 0.0]]
 set classes [dict create]
 foreach path $paths {
   set key "[class_name [get_property $path startpoint]] -> [class_name [get_property $path endpoint]]"
