@@ -176,6 +176,8 @@ signoff: flow-finish
 	$(MAKE) eco
 	$(MAKE) signoff-eco-run
 	$(MAKE) eco-checks
+	$(MAKE) insertion OWN_RESULTS=$(BUILD)/eco/results OWN_SIGNOFF=$(BUILD)/signoff/dcu_eco \
+		OWN_CHECKS=$(BUILD)/checks/eco
 	$(MAKE) fast-flow-finish
 	$(MAKE) signoff-fast-run
 	$(MAKE) fast-own-checks

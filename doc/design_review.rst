@@ -12,8 +12,9 @@ floorplan, timing budgets across boundaries and corners, the clock and
 power plans and the design's own hazards. Each fault that a case could
 show is listed below with the fix taken and the test or run that covers
 it. The second table holds the cases of a later reading of the plan and
-the requirements, and the third those of a reading of the repository as
-a hand-off.
+the requirements, the third those of readings of the repository as a
+hand-off, and the fourth those of the plan for the 140 MHz grade and of
+its changes.
 
 1 First review
 ==============
@@ -247,3 +248,145 @@ findings below were fixed as stated.
        that trial synthesis corrected: about 48,000 synthesized cells and
        59,000 placed instances.
      - ``runs/trial_synthesis.rst``
+   * - R-7
+     - A mutant that leaves ``u_core_reset_sync.stage1`` never reset
+       survived every bench run. With stage 1 held at one, the release
+       reaches stage 2 straight from the asynchronous edge. The reset
+       window of the Interface Specification, section 5, hid it.
+     - Serious
+     - The Interface Specification, section 5.1, gives each reset's
+       release edge by edge, and section 5 what a core reset shorter than
+       the minimum guarantees: a transfer answered with ERROR is not
+       performed once the pulse exceeds 2 Thclk - 2 Tcore. Without the
+       reset of stage 1 that bound grows by one core period, which a pulse
+       between the two shows at the ports.
+     - Extra bench ``dcu_reset_release_tb`` at all three levels; it
+       catches the mutant in the sign-off's mutant check
+       (``runs/reset_release.rst``). A release run leaves extra benches
+       out, so its mutant figure (29 of 30) counts the released bench
+       alone
+   * - R-8
+     - The hand-off netlists left out the antenna diodes that the DEF, GDS
+       and SPEF hold, so a chip-level LVS or timing run on the views
+       mismatched (154 warnings at slow on the frozen views).
+     - Serious
+     - Each level's netlist is written from its routed database with
+       every antenna diode and without fill, and the read-back fails on
+       any netlist or parasitics warning.
+     - ``make handoff-check`` at all three levels (``runs/handoff.rst``)
+   * - R-9
+     - Release 1.0 was declared on plain whole runs.
+     - Moderate
+     - ``make signoff SIGNOFF_FLAGS=--release`` runs every level at the
+       release bars, with nothing pending.
+     - The release run of 1.1 (``runs/README.rst``)
+   * - R-10
+     - The committed layout picture was 364 KB.
+     - Minor
+     - Pictures are cut to 64 colours (about 80 KB), and the 140 MHz
+       grade has its own.
+     - ``make layout-picture fast-layout-picture``
+
+4 Review of the 140 MHz grade
+=============================
+
+The plan for a second speed grade at 140 MHz was read against the
+requirements, and its later changes (the queue gate enable, the flow's
+corner RC and the decisions not to retime or regroup the lag loop) were
+read again with concrete cases. The findings are listed below.
+
+.. list-table:: 140 MHz grade review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - ``u_out_queue.read_pointer[4]`` to the queue's gate was +0.895 ns at
+       1.0 and would be -0.26 ns at 140 MHz. About 1.2 ns of the path is
+       the skew that SRAM hold needs, and the logic is a pointer compare.
+       Trial F1 measured the class at +0.099 ns.
+     - Serious
+     - Each queue's SRAM gate takes its enable from a register holding a
+       one-cycle-early superset of the macro enables. The macros' own
+       enables still select every access.
+     - Runs F1 and F3 (``runs/fast_grade.rst``), the locked bench on the
+       changed RTL
+   * - DR-18
+     - A gate moved toward its enable logic gave 3.389 ns of insertion at
+       1.0, and a stage between a queue gate and its macro cut the SRAM
+       lead to 0.40 to 0.64 ns.
+     - Serious
+     - The gates stay beside their registers and macros, and the enable
+       register goes to the gate (DR-17).
+     - The own insertion and SRAM lead check on the ``dcu_fast`` layout
+   * - DR-19
+     - A fenced lag group repeats the 1.0 routing failure, and moving the
+       jump registers east only moves the crossing.
+     - Serious
+     - The plan's fixes were a retimed jump length and a placement of the
+       Y lag sections beside their tables. Trial F1, synthesized and
+       repaired at 7.143 ns, measured the jump length class above +0.7 ns
+       and the Y lag classes at +0.394 ns and more, so no report called
+       for either and neither was made.
+     - Run F1 (``runs/fast_grade.rst``)
+   * - DR-20
+     - The size check allows 1.5 times ``cells``, so 96,000 would allow
+       144,000 synthesized cells.
+     - Serious
+     - ``cells`` = 64,000 in the grade's limits, and the floorplan check
+       reports the derived utilization and bounds it (G-5).
+     - The size check of ``dcu_fast``
+   * - DR-21
+     - The limits held neither the slot nor the kit update.
+     - Serious
+     - Goals on die width and height, a ``[frozen]`` table that holds
+       ports, pins, pin order and outline against the routed 120 MHz DEF,
+       the updated rules at all three corners, and an own check of banned
+       cells and rules.
+     - The goals and ``frozen`` group of ``dcu_fast``, and ``make
+       kit-check``
+   * - G-1
+     - The macros' read enables (``read_now``) still come from the pointer
+       compare. In F1 ``u_out_queue.u_ram_hi`` ``B_MEN`` was at +0.125 ns,
+       and the flow read that path 0.41 to 0.45 ns better than sign-off.
+     - Moderate
+     - No RTL change. The flow now times each corner at sign-off's
+       capacitance (G-2), so its repair sees the path.
+     - Run F3, the read enables above +0.7 ns under 1.12-times
+       extraction; F5's sign-off worst path is elsewhere at +0.651 ns
+   * - G-2
+     - The worst lag loop class (``state_decayed`` to ``metric_sum_x``)
+       was +0.245 ns in F1, inside the spread recorded between runs of
+       the 120 MHz grade, and the flow timed the slow corner at nominal
+       capacitance, which sign-off raises by 12%.
+     - Serious
+     - The grade's flow sets the updated placement RC per corner at 1.12
+       times (slow) and 0.88 times (fast) the capacitance, as sign-off
+       extracts. The loop cannot be pipelined, so no other lever remains.
+     - Run F3: the class rose from +0.278 to +0.459 ns under 1.12-times
+       extraction. Run F5's sign-off: +0.651 ns (``runs/fast_grade.rst``)
+   * - G-3
+     - The plan's table took 1.154 ns from the 1.0 slacks and left out the
+       kit update. Timed so, the 1.0 layout fails the whole loop (down to
+       -0.725 ns on the jump length).
+     - Moderate
+     - The trial record lists every class on the grade's own layout, and
+       marks the loop as not retimable.
+     - ``runs/fast_grade.rst``
+   * - G-4
+     - The own insertion check read the flow's nominal parasitics: F2 read
+       2.325 ns there and 2.452 ns on sign-off's slow parasitics.
+     - Moderate
+     - The insertion and SRAM lead check reads sign-off's slow and fast
+       parasitics of the level, and fails without them.
+     - ``make insertion`` in ``make signoff``
+   * - G-5
+     - Nothing bounded the grade's derived utilization: the size limit
+       would allow about 78% at the floorplan.
+     - Minor
+     - The floorplan check fails the grade above 56%.
+     - ``make fast-floorplan-check``, seen to fail with the bound at 54%

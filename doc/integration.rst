@@ -7,16 +7,20 @@ Echinus-DCU Integration Notes
 ==================================
 
 Echinus-DCU is delivered as a hardened block with its GDS, LEF, Liberty
-timing models, netlist, parasitics and constraints. This document gives
-what the chip needs to place, power, clock and program it.
+timing models, netlist, parasitics and constraints, in two speed grades
+that fit one slot of the chip: ``core_clk`` at 120 MHz, frozen and then
+updated to the new kit by an ECO, and at 140 MHz, built on the updated
+kit. This document gives what the chip needs to place, power, clock and
+program it.
 
 1 Views
 =======
 
 The views below are written by ``make handoff`` from the routed
-databases, into ``build/views/`` for the frozen design and into
-``build/views_eco/`` for the kit-update ECO. The ECO's timing models,
-parasitics and constraints are written with the updated placement RC and
+databases, into ``build/views/`` for the frozen 120 MHz design,
+``build/views_eco/`` for its kit-update ECO and ``build/views_fast/`` for
+the 140 MHz grade. The timing models, parasitics and constraints of the
+ECO and of the 140 MHz grade are written with the updated placement RC and
 extraction rules. ``echinus_dcu.sha256`` in each folder holds the sums of
 all views, and ``make handoff`` prints them, so that a rebuild can be
 compared with the signed-off layouts (``runs/handoff.rst``).
@@ -32,7 +36,7 @@ compared with the signed-off layouts (``runs/handoff.rst``).
    ``echinus_dcu_slow.lib``       Timing model at 1.08 V, 125 C
    ``echinus_dcu_typ.lib``        Timing model at 1.20 V, 25 C
    ``echinus_dcu_fast.lib``       Timing model at 1.32 V, -40 C
-   ``echinus_dcu.v``              Final netlist, without fill and antenna diodes
+   ``echinus_dcu.v``              Final netlist with the antenna diodes, without fill
    ``echinus_dcu_slow.spef``      Parasitics, maximum RC
    ``echinus_dcu_fast.spef``      Parasitics, minimum RC
    ``echinus_dcu_func.sdc``       Constraints of the functional mode
@@ -51,9 +55,11 @@ more capacitance on Metal2 to Metal5.
 The SDC files stand alone: they need only the netlist, the kit's Liberty
 and the parasitics. Each port budget counts from a named register clock
 pin whose arrival lies at the mean register arrival of its clock, and
-every exception keeps its written reason. The netlist leaves out the
-antenna diodes that the DEF and SPEF hold, so a timer that reads the SPEF
-warns about their pins and loses about 1 ps of their load.
+every exception keeps its written reason. The netlist holds every cell
+that has a signal pin, the antenna diodes included, so that it matches the
+DEF, GDS and SPEF. Only fill cells are left out. Each view set is read back
+in a fresh timer session, which fails on any warning about the netlist or
+the parasitics.
 
 2 Placement and power
 =====================
@@ -71,27 +77,36 @@ their length, so the chip grid's drop to the straps adds to it.
 3 Clocks and resets
 ===================
 
-``core_clk`` (120 MHz) and ``hclk`` (60 MHz) are asynchronous. The core
-clock's insertion delay inside the block is at most 2.7 ns to every sink,
-which is the figure to which the pattern path and the DAC interface are
-balanced. The port budgets count from the mean clock arrival at the
-block's registers.
+``core_clk`` (120 MHz, or 140 MHz in the faster grade) and ``hclk``
+(60 MHz) are asynchronous. The core clock's insertion delay inside the
+block is at most 2.7 ns to every sink in both grades, which is the figure
+to which the pattern path and the DAC interface are balanced. The port
+budgets count from the mean clock arrival at the block's registers.
 
-The insertion delays measured on the frozen layout are given below, over
+The insertion delays measured on the three layouts are given below, over
 every clock pin (registers, clock gates and macros) and over the
-registers alone. They come from ``make insertion`` on the routed layout
-of commit afeaa87 with the flow's own parasitics, one corner a session.
+registers alone. They come from ``make insertion`` on the layouts of
+sign-off runs S8, E4 and F5, each with that run's parasitics of the
+corner, one corner a session.
 
 .. table:: Clock insertion delay (ns)
 
-   ========== ======= ======== ======= ======= ==================
-   Clock      Corner  Minimum  Mean    Maximum Register mean
-   ========== ======= ======== ======= ======= ==================
-   core_clk   slow    0.472    1.845   2.082   1.884
-   core_clk   fast    0.209    0.806   0.906   0.822
-   hclk       slow    0.216    0.742   0.883   0.757
-   hclk       fast    0.090    0.317   0.379   0.323
-   ========== ======= ======== ======= ======= ==================
+   ========= ========== ======= ======== ======= ======= ==================
+   Layout    Clock      Corner  Minimum  Mean    Maximum Register mean
+   ========= ========== ======= ======== ======= ======= ==================
+   120 MHz   core_clk   slow    0.504    1.903   2.305   1.947
+   120 MHz   core_clk   fast    0.220    0.819   0.983   0.838
+   120 MHz   hclk       slow    0.168    0.670   0.735   0.685
+   120 MHz   hclk       fast    0.071    0.284   0.318   0.290
+   ECO       core_clk   slow    0.514    1.951   2.359   1.996
+   ECO       core_clk   fast    0.224    0.837   1.002   0.856
+   ECO       hclk       slow    0.169    0.676   0.739   0.691
+   ECO       hclk       fast    0.071    0.286   0.319   0.292
+   140 MHz   core_clk   slow    0.519    1.990   2.483   2.037
+   140 MHz   core_clk   fast    0.228    0.857   1.064   0.877
+   140 MHz   hclk       slow    0.177    0.898   1.160   0.919
+   140 MHz   hclk       fast    0.075    0.392   0.513   0.402
+   ========= ========== ======= ======== ======= ======= ==================
 
 The minimum belongs to the SRAM clock pins, which are clocked at least
 0.7 ns before their neighbouring flops at the slow corner to meet the
@@ -122,3 +137,18 @@ mode both clocks run at 25 MHz with ``test_mode`` and ``scan_en`` at 1,
 and ``test_mode`` bypasses the core reset synchronizer, so the tester
 controls the resets directly. ``test_mode`` is held at 0 in functional
 operation.
+
+6 The 140 MHz grade
+===================
+
+The 140 MHz grade has the same ports, pins, pin shapes, outline and
+TopMetal1 straps as the 120 MHz grade, so either fits the slot. Its
+functional constraints differ only in the core clock (7.143 ns, setup
+uncertainty 0.214 ns), and the shift mode is the same. It is built on the
+updated kit, so it holds none of the five banned cells, and its timing
+models and parasitics use the updated rules. Its core clock arrives about
+0.09 ns later on average than the 120 MHz grade's, and its fabric clock
+about 0.23 ns later at the slow corner, which the chip's balancing must
+take from the table above. Both grades hold the same RTL, in which each
+queue's SRAM gate opens from a register one cycle before every access
+(Design Specification, section 3.3).

@@ -81,51 +81,52 @@ step.
 3 Results
 ---------
 
-The ECO ran on the frozen layout of sign-off run S6. Its own summary
-(``build/eco/work/eco_summary.txt``) lists what each banned cell became:
+The ECO ran on the frozen layout of sign-off run S8, which release 1.1
+rebuilds (RTL of commit 614bd48, outline and pins frozen at release 1.0).
+Its own summary (``build/eco/work/eco_summary.txt``) lists what each
+banned cell became:
 
 .. table:: Banned instances and their replacements
 
    ======================== ======= ================
    Banned cell              Count   Replaced by
    ======================== ======= ================
-   sg13g2_buf_1             4,281   sg13g2_buf_2
-   sg13g2_inv_1             5,006   sg13g2_inv_2
-   sg13g2_dlygate4sd1_1     24      sg13g2_buf_2
-   sg13g2_dlygate4sd2_1     37      sg13g2_buf_2
-   sg13g2_dlygate4sd3_1     14      sg13g2_buf_2
+   sg13g2_buf_1             4,646   sg13g2_buf_2
+   sg13g2_inv_1             5,406   sg13g2_inv_2
+   sg13g2_dlygate4sd1_1     20      sg13g2_buf_2
+   sg13g2_dlygate4sd2_1     12      sg13g2_buf_2
+   sg13g2_dlygate4sd3_1     18      sg13g2_buf_2
    ======================== ======= ================
 
-The changes to the 58,176 frozen instances (fill aside) are given below,
-each class with its cause.
+The changes to the 59,309 frozen instances (fill aside) are given below,
+each class with its cause (``make eco-checks`` and the summary).
 
 .. table:: Changed and added cells
 
    ============================== ======= ============================================
    Class                          Count   Cause
    ============================== ======= ============================================
-   Resized in place               9,343   Banned cell swapped into its free site
-   Resized and moved              19      Banned cell at a row's end beside a macro
+   Resized in place               10,089  Banned cell swapped into its free site
+   Resized and moved              15      Banned cell at a row's end beside a macro
                                           halo or the core edge, where the padding
                                           site lies outside the row
-   Added hold buffers             129     Hold under 0.03 ns once the delay cells
+   Added hold buffers             116     Hold under 0.03 ns once the delay cells
                                           lost their delay and the larger drives
                                           sped up their paths
-   Added antenna diodes           3       The router's antenna repair on
+   Added antenna diodes           2       The router's antenna repair on
                                           rerouted nets
    Added by design or setup       0       No slew, load, fanout or setup miss
    repair
    Removed                        0
    ============================== ======= ============================================
 
-The ECO rerouted the 12,796 nets of the swapped, added and rewired cells.
-Its kept share is 99.97% (58,157 of 58,176 instances at their frozen
-locations), against the required 95%, and no banned instance is left
-(``make eco-checks``).
+The ECO rerouted the 13,765 nets of the swapped, added and rewired cells.
+Its kept share is 99.97% (59,294 of 59,309 instances at their frozen
+locations), against the required 95%, and no banned instance is left.
 
 The slacks before and after the repair are given below. The first three
-columns are the ECO's own timing, with the updated rules; the last is the
-sign-off command's.
+columns are the ECO's own timing, with the updated rules, and the last is
+the sign-off command's.
 
 .. table:: Slack through the ECO (ns)
 
@@ -133,20 +134,17 @@ sign-off command's.
    Figure               Frozen, new  Swapped, no  ECO          ECO,
                         RC           repair                    sign-off
    ==================== ============ ============ ============ ============
-   Setup, slow corner   +0.396       +0.645       +0.732       +0.761
-   Hold, fast corner    +0.037       +0.009       +0.081       +0.076
+   Setup, slow corner   +0.033       -0.025       +0.217       +0.319
+   Hold, fast corner    +0.085       -0.046       +0.087       +0.082
    ==================== ============ ============ ============ ============
 
 The swapped column times the frozen wires with the new pins, before any
-rerouting. The larger drives gain setup slack, and the swapped delay
-cells take hold to +0.009 ns in the ECO's own timing, which the hold
-repair brings back to its margin. The frozen layout signs off with setup
-+0.689 ns and hold +0.030 ns (run S6). The whole sign-off of
-``signoff/dcu_eco.toml`` on the ECO database (run E2, ``runs/eco.rst``)
-failed only on the kept-placement item of its configuration, which
-counted the 19 moved cells, and on the record. With placement held by the
-95% goals, the release run R1 ended with ``SIGNOFF PASS dcu_eco`` (31
-checks passed) on the same ECO layout and with the same figures.
+rerouting. The swapped delay cells take hold below zero, which the hold
+repair brings back to its margin, and the repair's resizing recovers the
+setup that the new RC took. The frozen layout signs off with setup
++0.356 ns and hold +0.077 ns (run S8). The ECO's own timing reads about
+0.1 ns below sign-off's on setup, so no setup margin is added. The
+runs of the ECO are recorded in ``runs/eco.rst``.
 
 4 Make targets
 --------------

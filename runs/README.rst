@@ -45,9 +45,21 @@ The runs that decided something are listed below, each with its record.
    12c global route       n/a        n/a      n/a       49,522   n/a n/a     n/a        installed_cells.rst
    12d GDS                +0.86      0.00     n/a       0        0   0       n/a        installed_cells.rst
    13  GDS                +0.91      0.00     +0.101    0        0   0       1,848,430  installed_cells.rst
+   14  GDS                +0.72      0.00     n/a       0        0   0       n/a        signoff_4.rst
+   15  GDS                +0.63      0.00     n/a       0        0   0       n/a        signoff_4.rst
+   F1  GDS, 140 MHz       +0.33      0.00     n/a       0        0   0       n/a        fast_grade.rst
+   F2  GDS, 140 MHz       +0.47      0.00     n/a       0        0   0       n/a        fast_grade.rst
+   F3  GDS, 140 MHz       +0.59      0.00     n/a       0        0   0       n/a        fast_grade.rst
+   F4  GDS, 140 MHz       +0.57      0.00     n/a       0        0   0       n/a        fast_grade.rst
+   F5  GDS, 140 MHz       see 6      0.00     see 6     0        0   0       n/a        fast_grade.rst
    === ================== ========== ======== ========= ======== === ======= ========== ================
 
-Run 13 is the result of the present scripts. Runs 12a to 12c tried
+Runs 14 and 15 rebuild the 120 MHz grade on the RTL of commit 614bd48,
+run 14 with the outline taken from the netlist and run 15 with the 1.0
+outline and pins frozen, which is the present flow (``signoff_4.rst``).
+Runs F1 to F5 are the 140 MHz grade (``fast_grade.rst``); F5 is its
+present flow. From run 14 on, setup and hold figures at sign-off are
+those of section 6. Run 13 was the result of the 1.0 scripts. Runs 12a to 12c tried
 placement regions for the lag loop and 12d a wire-length limit, each in a
 work folder of its own at six threads, and none was kept. Run 12 failed
 sign-off on one clock net (S5), and run 13 adds its fix and the repair's
@@ -150,6 +162,13 @@ command's own extraction.
    E2     dcu_eco   ECO of S6    +0.761     +0.076    FAIL    0    25.9    eco.rst
    R1     dcu       147484a      +0.689     +0.030    PASS    0    57.3    this file
    R1     dcu_eco   ECO of R1    +0.761     +0.076    PASS    0    57.3    this file
+   F1     dcu_fast  run F1       +0.099     +0.066    timing  n/a  2.7     fast_grade.rst
+   S7     dcu       run 14       +0.514     +0.089    FAIL    0    23.5    signoff_4.rst
+   F3     dcu_fast  run F3       +0.538     +0.062    stopped n/a  n/a     fast_grade.rst
+   S8     dcu       run 15       +0.356     +0.077    FAIL    0    23.1    signoff_4.rst
+   E4     dcu_eco   ECO of S8    +0.318     +0.082    FAIL    0    22.0    eco.rst
+   F4     dcu_fast  run F4       +0.440     +0.009    FAIL    0    22.5    fast_grade.rst
+   F5     dcu_fast  run F5       +0.651     +0.042    FAIL    0    23.9    fast_grade.rst
    ====== ========= ============ ========== ========= ======= ==== ======= ================
 
 S1 failed on configuration items only (``signoff_1.rst``). S2 ran on the
@@ -163,10 +182,17 @@ S5 failed on one clock net over the fanout limit and on the record, and
 S6 on the record alone, which held the previous layout's figures
 (``signoff_3.rst``). ``signoff.csv`` holds the figures of S6 and E2,
 written by ``scripts/record_signoff.py`` from each run's report. R1 is the
-release run, described below.
+release run of 1.0, described below.
 
-7 Release run
-=============
+F1 ran only the timing groups. S7 and F3 were not kept, because the 120
+MHz outline and the pins had moved (``signoff_4.rst``); F3 was stopped
+after its frozen group failed. S8, E4, F4 and F5 passed every group but
+the record, which held the previous layouts' figures or, for
+``dcu_fast``, none. ``signoff.csv`` now holds the figures of S8, E4 and
+F5, whose layouts the release run of 1.1 rebuilds.
+
+7 Release run of 1.0
+====================
 
 R1 is one ``make signoff`` on a clean clone of commit 147484a, with an
 empty build folder linked under ``/var/cache`` and ``SIGNOFF_JOBS=12``.

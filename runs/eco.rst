@@ -141,3 +141,41 @@ three antenna diodes out. It counts 13,191 nets rerouted against the
 ECO's 12,796 touched, since the router also rewires some neighbours.
 The ECO's own setup read 29 ps below sign-off's and its hold 5 ps above,
 within the 0.03 ns hold margin.
+
+3 Runs E3 and E4, on the 120 MHz layout of release 1.1
+======================================================
+
+The RTL changed for the 140 MHz grade (the queue SRAM gates take their
+enable from a register), so the 120 MHz layout was rebuilt and the ECO run
+again on it. E3 ran on the layout of sign-off run S7, whose outline had
+grown by two sites, and was not kept (``signoff_4.rst``). E4 ran on the
+layout of S8, with the 1.0 outline and pins, and its whole sign-off
+passed every group but the record, which still held E2's figures. Its
+figures were written into ``signoff.csv`` by
+``scripts/record_signoff.py``.
+
+.. table:: Frozen design and ECO, sign-off figures, runs S8 and E4
+
+   ================================== ============ ============
+   Figure                             Frozen (S8)  ECO (E4)
+   ================================== ============ ============
+   Setup slack, slow corner (ns)      +0.356       +0.318
+   Hold slack, fast corner (ns)       +0.077       +0.082
+   Setup slack, shift, slow (ns)      n/a          +26.665
+   Cells added, by sign-off           0            116
+   Cells resized, moved, removed      0            10,103, 15, 0
+   Nets rerouted, by sign-off         0            14,215
+   Banned instances                   10,102       0
+   Static IR drop                     n/a          0.05%
+   Power, bench workload (mW)         17.89        18.34
+   ================================== ============ ============
+
+Timed with the updated rules and no repair, the frozen layout's setup
+fell to +0.033 ns in the ECO's own timing, against +0.356 ns at the
+installed rules' sign-off, because this layout's worst paths are long
+lag loop wires. After the swap and the repair the ECO's own timing read
++0.217 ns and sign-off +0.318 ns. The worst path at sign-off runs from a
+Y lag section's ``gained_jump`` to ``u_lag.u_settle.metric_sum_y``. The
+``frozen`` group found no change to logic, ports, pins, pin order, outline
+or the clock tree, and the goals held 15 moved cells (at most 2,965) and
+none removed.

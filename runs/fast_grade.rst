@@ -96,3 +96,91 @@ flow took 140 s from the netlist to the GDS, with no router violation.
    ========== ========= =============================================================
 
 The queue gate class is gone from the list below +0.8 ns.
+
+3 Plan review and run F3, corner RC
+===================================
+
+The changed plan was reviewed with concrete cases (``doc/design_review.rst``,
+section 4). Timed with the updated rules' capacitance times 1.12, as
+sign-off extracts the slow corner, F2's worst class was the X lag
+sections into the settle metric at +0.278 ns, and the flow had read it
+at +0.471 ns. The flow's repair timed the slow corner at nominal
+capacitance, so it could not see that difference, and the loop cannot be
+pipelined. Run F3 sets the updated placement RC per corner, times 1.12 at
+slow and 0.88 at fast (``flow/corner_rc.tcl``).
+
+.. table:: Runs F2 and F3, setup classes under 1.12-times extraction
+
+   ================================================ ========== ==========
+   Figure                                           F2         F3
+   ================================================ ========== ==========
+   Worst class (X sections to ``metric_sum_x``, ns) +0.278     +0.459
+   Y sections to ``metric_sum_y`` (ns)              +0.458     +0.782
+   ``jump_length`` to ``output_settle`` (ns)        +0.532     above 0.8
+   Endpoints under +0.8 ns                          220        89
+   Flow's own worst setup (ns)                      +0.47      +0.59
+   ================================================ ========== ==========
+
+F3's sign-off met timing at +0.538 ns setup and +0.062 ns hold, with
+every timing group passing, but its ``frozen`` group failed: the pin
+placer had put 202 pins elsewhere than in the 120 MHz layout and changed
+the order of 147, since it places pins by the placement of their logic.
+
+4 Run F4, frozen pins
+=====================
+
+The pins are now placed from ``flow/pins_frozen.tcl``, written by
+``scripts/freeze_pins.py`` from the routed DEF of release 1.0, in both
+grades, and both keep the 1.0 core of 4,273 sites by 388 rows. Run F4 is
+F3 with those pins, at four threads.
+
+F4's sign-off passed every group but the record, with setup +0.440 ns and
+hold +0.009 ns. The worst hold path ran from ``scan_in[4]`` to the first
+flop of chain 4, ``u_out_queue.head_high[14]``, whose clock comes late
+behind the queue's capture gate. Its functional-mode budget has a minimum
+of 0 ns, and the flow's last hold repair, at global route, had read it
+above its 0.1 ns margin. The layouts repeat exactly, so the figure would
+stand, but so thin a margin on a port is left to the chip's driver.
+
+5 Run F5, hold margin
+=====================
+
+Run F5 repairs hold to 0.15 ns in the flow (``HOLD_SLACK_MARGIN`` in
+``flow/config_fast.mk``). A trial at three threads had shown the worst
+hold at +0.097 ns under 0.88-times extraction, against +0.021 ns for F4.
+F5's whole sign-off passed every group but the record, which had no row
+for the grade yet; its figures were written into ``signoff.csv`` by
+``scripts/record_signoff.py``.
+
+.. code-block:: text
+
+   setup 0.6505 u_lag.lag_section[0].u_section_x.bound_decayed[1]  u_lag.u_settle.metric_sum_x[15]
+   setup 0.6551 u_in_queue.u_ram_hi.u_macro                          u_in_queue.head_high[5]
+   hold  0.0423 ahb_hwdata[25]                                       u_host_bridge.host_wdata[25]
+   hold  0.0652 scan_in[4]                                           u_out_queue.head_high[14]
+   frozen: ports, pins, pin_order, outline 0 changes
+   SIGNOFF FAIL dcu_fast (not signed off): 30 passed; failed: record
+
+.. table:: Runs F1, F4 and F5 at sign-off
+
+   ================================== ========== ========== ==========
+   Figure                             F1         F4         F5
+   ================================== ========== ========== ==========
+   Setup, slow corner (ns)            +0.099     +0.440     +0.651
+   Hold, fast corner (ns)             +0.066     +0.009     +0.042
+   Synthesized cells                  48,581     48,800     48,800
+   Cell area (um2)                    n/a        995,986    1,007,732
+   Power, bench workload (mW)         n/a        21.50      21.60
+   Frozen ports, pins, outline        n/a        pass       pass
+   Minutes, whole run                 timing     22.5       23.9
+   ================================== ========== ========== ==========
+
+The own checks passed on F5: the floorplan check (54.85% at the
+floorplan, no banned cell, frozen core and pins on their sides), the
+insertion check on sign-off's parasitics (2.483 ns at slow, 1.064 ns at
+fast, SRAM leads 0.980 to 1.327 ns), the scan shift through all eight
+chains, the four-state reset, and ``make kit-check`` (no banned instance
+in the final DEF, the updated rules read at all three corners, the
+updated RC with the corner factors read by all 16 flow stages). Not
+checked: metal density, which the sign-off command notes it left out, and
+no layout run was repeated at another thread count.

@@ -1,14 +1,15 @@
 .. ======================================================================
-.. handoff.rst    Hand-off views of the frozen and ECO layouts
+.. handoff.rst    Hand-off views of the three layouts
 .. ======================================================================
 
 ==============
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the frozen layout into
-``build/views`` and those of the kit-update ECO into ``build/views_eco``
-(Integration Notes, section 1), then reads each mode's SDC back.
+``make handoff`` writes the views of the frozen 120 MHz layout into
+``build/views``, those of the kit-update ECO into ``build/views_eco`` and
+those of the 140 MHz grade into ``build/views_fast`` (Integration Notes,
+section 1), then reads each mode's SDC back.
 
 1 Constraints standing alone
 ============================
@@ -46,9 +47,10 @@ port 'no_such_port' not found``) and on one without the
 ===================
 
 The read-back figures below are those of ``make handoff`` on the layouts
-of sign-off runs S6 and E2. The hand-off parasitics are extracted from
-the nominal rules with the capacitance times 1.12 at the slow corner and
-0.88 at the fast corner, as sign-off takes them.
+of sign-off runs S8, E4 and F5. The hand-off parasitics are extracted from
+the nominal rules (the updated kit's for the ECO and the 140 MHz grade)
+with the capacitance times 1.12 at the slow corner and 0.88 at the fast
+corner, as sign-off takes them.
 
 .. table:: Worst slack of the hand-off views against sign-off (ns)
 
@@ -56,34 +58,42 @@ the nominal rules with the capacitance times 1.12 at the slow corner and
    Layout     Mode   Read-back      Read-back      Sign-off       Sign-off
                      setup, slow    hold, fast     setup, slow    hold, fast
    ========== ====== ============== ============== ============== ==============
-   Frozen     func   +0.645         +0.038         +0.689         +0.030
-   Frozen     shift  +26.910        +0.038         +26.869        +0.030
-   ECO        func   +0.733         +0.086         +0.761         +0.076
-   ECO        shift  +26.792        +0.086         +26.756        +0.076
+   Frozen     func   +0.316         +0.079         +0.356         +0.077
+   Frozen     shift  +26.431        +0.079         +26.386        +0.077
+   ECO        func   +0.218         +0.070         +0.318         +0.082
+   ECO        shift  +26.719        +0.070         +26.665        +0.082
+   140 MHz    func   +0.612         +0.054         +0.651         +0.042
+   140 MHz    shift  +26.400        +0.054         +26.394        +0.042
    ========== ====== ============== ============== ============== ==============
 
 The views' extraction is the flow's, and sign-off's is its own, with via
-resistance, so the two differ by up to 44 ps of setup and 10 ps of hold.
-The hand-off netlist leaves out the 35 antenna diodes that the DEF and
-SPEF hold, so the timer warns about their SPEF pins and loses about 1 ps
-of their load.
+resistance, so the two differ by up to 0.1 ns of setup and 12 ps of hold.
+Each hand-off netlist now holds the antenna diodes that the DEF and SPEF
+hold (22 frozen, 24 ECO, 19 at 140 MHz), and the read-back, which fails on
+any netlist or parasitics warning, gave none. On the netlists of release
+1.0, which left the diodes out, it failed with 154 warnings at the slow
+corner of the frozen views.
 
 3 Sums of the signed-off layouts
 ================================
 
 The sums below are those of the DEF and GDS on which the sign-off runs
-S6 and E2 were made. ``make signoff`` prints the same four sums at its
+S8, E4 and F5 were made. ``make signoff`` prints the same six sums at its
 end (``make sums``, by ``scripts/layout_sums.py``), so that a rebuild can
 be compared with them. A GDS stream holds its time of writing in its
-library and cell headers, so a rebuilt GDS differs in those bytes alone:
-a clean rebuild gave the same DEF and a GDS with another plain sha256.
-The GDS sums are therefore taken with those dates zeroed. The script
-fails on a stream that is cut off (``bad record length 44 at byte
-99984`` on the first 100,000 bytes of the frozen GDS).
+library and cell headers, so a rebuilt GDS differs in those bytes alone,
+and the GDS sums are taken with those dates zeroed. The script fails on a
+stream that is cut off (``bad record length 44 at byte 99984`` on the
+first 100,000 bytes of a frozen GDS).
 
 .. code-block:: text
 
-   892594b645e14ca9d31b355ca7bdaf3b6ed888a787fe93d54693508f83217aec  frozen 6_final.def
-   ca4ccbe320169a5844ad5471adbf80acadc681be22b84dd600b7cfbbf27f984f  frozen 6_final.gds (dates left out)
-   e96946f0d31899044506dba993ee7a3ac86fa8fcb9b19243525d937d92415772  ECO 6_final.def
-   a1ea59385a77724e2e136267ab04f811d010df9fd4c035c38c3ea5610df16299  ECO 6_final.gds (dates left out)
+   151a883c366e775c141dbca95e52baa1e2feac1d27e30192422645e174f8b850  frozen 6_final.def
+   7e5d0c07822f567e384c986ca253c31d4f6aefe1deeec9d5944ff6f64a2be827  frozen 6_final.gds (dates left out)
+   c4bfab4f3517aa9263dbe18c784d5235b0339c0c504626b920dfb658ffdd8b56  ECO 6_final.def
+   743e2fa6840fcd7db5b83a59fdea924072d639f4dd182f442d562063da3c32e7  ECO 6_final.gds (dates left out)
+   244b31cffd2ff8927a9cd94afff3d23fcab0e79f05b5a4df42a03b721ca2aa8c  140 MHz 6_final.def
+   0ff14ff6b111ec9ee0a7b3b88ad2207fd28b991ad09c20e203cebcace6472cb5  140 MHz 6_final.gds (dates left out)
+
+The sums of release 1.0's layouts were 892594b6 (frozen DEF), ca4ccbe3
+(frozen GDS), e96946f0 (ECO DEF) and a1ea5938 (ECO GDS).
