@@ -169,6 +169,9 @@ command's own extraction.
    E4     dcu_eco   ECO of S8    +0.318     +0.082    FAIL    0    22.0    eco.rst
    F4     dcu_fast  run F4       +0.440     +0.009    FAIL    0    22.5    fast_grade.rst
    F5     dcu_fast  run F5       +0.651     +0.042    FAIL    0    23.9    fast_grade.rst
+   R2     dcu       4a35c2d      +0.356     +0.077    PASS    0    47.0    this file
+   R2     dcu_eco   ECO of R2    +0.318     +0.082    PASS    0    47.0    this file
+   R2     dcu_fast  4a35c2d      +0.651     +0.042    PASS    0    47.0    this file
    ====== ========= ============ ========== ========= ======= ==== ======= ================
 
 S1 failed on configuration items only (``signoff_1.rst``). S2 ran on the
@@ -218,3 +221,39 @@ frozen level and 95 of the ECO level only the bench's simulation time
 differed from S6 and E2. The own checks passed with the figures of
 section 2, and the hand-off read-back gave the figures of
 ``handoff.rst``.
+
+8 Release run of 1.1
+====================
+
+R2 is one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 4a35c2d, with an empty build folder linked under ``/var/cache`` and
+``SIGNOFF_JOBS=12``. It built the 120 MHz layout, the ECO and the 140 MHz
+layout, ran the three whole sign-offs at the release bars, the own checks
+on the 120 MHz and 140 MHz layouts (floorplan, insertion, scan shift,
+four-state reset, and the kit update's cells and rules at 140 MHz), the
+ECO's checks and insertion, and ``make handoff`` for all three, and ended
+with exit 0 after 47.0 minutes. It printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dcu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dcu_fast: 31 passed; not applicable: rebuilt, levels, faults
+   pass  kept share 99.97% (at least 95%)
+   pass  banned instances 0
+   Kit update check: all passed
+   151a883c...  build/flow/results/ihp-sg13g2/echinus_dcu/base/6_final.def
+   7e5d0c07...  build/flow/results/ihp-sg13g2/echinus_dcu/base/6_final.gds (dates left out)
+   c4bfab4f...  build/eco/results/6_final.def
+   743e2fa6...  build/eco/results/6_final.gds (dates left out)
+   244b31cf...  build/flow/results/ihp-sg13g2/echinus_dcu/fast/6_final.def
+   0ff14ff6...  build/flow/results/ihp-sg13g2/echinus_dcu/fast/6_final.gds (dates left out)
+
+The records of all three levels passed, and the six sums equal those of
+the layouts of S8, E4 and F5 (``handoff.rst``). At the release bars the
+command leaves extra benches out and, above 10,000 cells, the kit's extra
+DRC rules. Its mutant check caught 29 of 30 drawn mutants and 20 of 20 in
+control logic at each level, with ``u_core_reset_sync.stage1`` never reset
+as the survivor, which the extra bench catches outside a release
+(``reset_release.rst``). The run is shorter than R1 (57.3 minutes for two
+levels) because of the DRC rules left out.
