@@ -38,3 +38,11 @@ export CORE_UTILIZATION_MAX = 56
 # left a scan input into a late-clocked queue flop at +0.009 ns at
 # sign-off (run F4), since routing moves the fast corner's clock arrivals.
 export HOLD_SLACK_MARGIN = 0.15
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Spare clusters for metal-only revisions, added after global placement
+# and stitched into the chains (place_spares.tcl, spare_cells.tcl)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_spares.tcl
