@@ -26,9 +26,10 @@ set reach_logic    143
 set bin_size       10
 set candidate_step 10
 
-# A cluster whose reach holds this share of lag unit cells or more is a
-# lag cluster, with twice the gates and flops.
-set lag_share 0.25
+# A cluster whose reach holds this share of lag unit cells or more, about
+# twice the unit's share of the whole logic (8%), is a lag cluster, with
+# twice the two-input gates, multiplexers, inverters, diodes and flops.
+set lag_share 0.15
 
 # Cluster contents: master and count
 set gates_common {
@@ -236,7 +237,7 @@ foreach centre $centres {
     }
   }
   set kind [expr {$all > 0 && double($lag) / $all >= $lag_share ? "lag" : "logic"}]
-  lappend clusters $kind $centre
+  lappend clusters $kind $centre [expr {$all > 0 ? 100.0 * $lag / $all : 0}]
   incr lag_count [expr {$kind eq "lag"}]
 }
 puts "Spare cells: [llength $centres] clusters, $lag_count of them lag clusters"
@@ -375,7 +376,7 @@ set ::spare_tie_high $tie_high
 set ::spare_tie_low  $tie_low
 set ::spare_tie_fanout $tie_fanout
 
-foreach {kind centre} $clusters {
+foreach {kind centre share} $clusters {
   if 1 {
     set id [format c%02d $cluster]
     incr cluster
@@ -452,7 +453,7 @@ foreach {kind centre} $clusters {
       $inst setPlacementStatus FIRM
       lappend taken($y) [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
     }
-    puts [format "Spare cluster %s (%s): %d cells at %.0f %.0f um" $id $kind [llength $cells] \
+    puts [format "Spare cluster %s (%s, lag unit %.0f%%): %d cells at %.0f %.0f um" $id $kind $share [llength $cells] \
       [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
   }
 }
