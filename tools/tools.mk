@@ -152,6 +152,42 @@ fast-flow-%: $(FAST_FLOW_RESULTS)/1_2_yosys.v $(FAST_FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_FAST) $*
 
 # ======================================================================
+# Revision A1: the 140 MHz grade's patched RTL
+# ======================================================================
+
+# Patched copies of the sources, made by a1-sources in eco/a1.mk. The
+# revision's design file names them under build/a1.
+A1_DIR       := $(BUILD)/a1
+A1_STAMP     := $(A1_DIR)/patched.sha256
+A1_DESIGN    := $(ROOT)/designs/dcu_fast_a1.json
+A1_FILES     := $(shell python3 -c "import json; print(' '.join(json.load(open('$(A1_DESIGN)'))['files']))")
+A1_RTL_FILES := $(patsubst build/a1/%,$(A1_DIR)/%,$(A1_FILES))
+
+A1_SYNTH_DIR     := $(BUILD)/synth_a1
+A1_SYNTH_NETLIST := $(A1_SYNTH_DIR)/$(TOP).v
+A1_SYNTH_LOG     := $(A1_SYNTH_DIR)/synth.log
+
+.PHONY: a1-synth a1-equiv
+a1-synth: $(A1_SYNTH_NETLIST)
+
+# The script, SDC, banned cells and uncertainty of the A0 netlist, so
+# that the two netlists differ by the patch alone
+$(A1_SYNTH_NETLIST): $(A1_STAMP) $(SYNTH_SCRIPT) $(FAST_SYNTH_SDC) $(A1_DESIGN) $(FAST_KIT)/banned_cells.txt
+	mkdir -p $(A1_SYNTH_DIR)
+	rm -rf $(A1_SYNTH_DIR)/stages
+	cd $(ROOT) && \
+	SYNTH_DIR=$(A1_SYNTH_DIR) SYNTH_SDC=$(FAST_SYNTH_SDC) RTL_FILES="$(A1_RTL_FILES)" \
+	LAG_SECTIONS=$(LAG_SECTIONS) THREADS=$(THREADS) SYNTH_CORE_UNCERTAINTY=0.714 \
+	SYNTH_BANNED_FILE=$(FAST_KIT)/banned_cells.txt \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(A1_SYNTH_LOG) 2>&1 || { tail -40 $(A1_SYNTH_LOG); exit 1; }
+	grep -E 'FLOW-040|^cells|^area|^worst slack' $(A1_SYNTH_LOG)
+
+# The A1 netlist against the A1 RTL
+a1-equiv: $(A1_SYNTH_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(A1_SYNTH_NETLIST) EQUIV_STAGES=$(A1_SYNTH_DIR)/stages \
+		EQUIV_DIR=$(A1_SYNTH_DIR)/equiv RTL_FILES="$(A1_RTL_FILES)"
+
+# ======================================================================
 # Simulation: Poppy
 # ======================================================================
 
