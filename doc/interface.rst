@@ -225,6 +225,25 @@ matches when ``Q <= H[e]``, and entry 31 always matches. The settle time is
 ``W`` of the lowest matching entry. An unsorted or all-zero table therefore
 still gives one defined result.
 
+3.5.1 Revision A1
+~~~~~~~~~~~~~~~~~
+
+Revision A1 is the metal-only revision of the 140 MHz grade (level
+``dcu_fast_a1``). Revisions A0 (every level of release 1.1, and the
+140 MHz base of release 1.2) and A1 differ in this rule alone.
+
+In revision A1 a calibration shot (CAL = 1) takes the settle time of entry
+31, ``W[31]``, whatever its settle metric ``Q`` and whatever the
+thresholds hold. That value is the shot's SETTLE in every respect. It is
+the SETTLE field of its output word, and it is the SETTLE that the elapsed
+time ``T`` of the next shot counts (section 3.4). The lag update of a
+calibration shot, its position (section 3.3), its dwell and the underrun
+rule are as in revision A0. A shot with CAL = 0 is settled as in A0.
+
+A calibration shot measures a mark, and its position is taken without
+correction, so its settle time is the one that the host has loaded for
+entry 31 rather than a prediction.
+
 3.6 Underrun
 ------------
 
