@@ -5,9 +5,11 @@
 # Clusters are placed after the first global placement, where the logic
 # already stands, and fixed, so that the detailed placement moves the
 # logic aside. Cluster centres are picked greedily until every logic
-# cell outside the macro channels lies within reach of one. Clusters
-# over the lag unit, which holds the settle compare and is the logic
-# most likely to change, carry twice the gates.
+# cell outside the macro channels lies within reach of one. The lag unit,
+# which holds the settle compare, is the logic most likely to change:
+# clusters over it carry twice the gates, and the settle unit's pipeline
+# registers each have a cluster close by, since a change there sits in
+# the lag loop, which has no cycle to spare for a long detour.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -23,13 +25,15 @@ set ::spare_dbu   $dbu
 # Reach in um, from a bin of the cover grid to a cluster centre. The
 # bins are 10 um, so a cell lies at most 7 um beyond its bin's reach.
 set reach_logic    143
+set reach_settle   40
 set bin_size       10
 set candidate_step 10
 
-# A cluster whose reach holds this share of lag unit cells or more, about
-# twice the unit's share of the whole logic (8%), is a lag cluster, with
-# twice the two-input gates, multiplexers, inverters, diodes and flops.
-set lag_share 0.15
+# A cluster at the settle registers, or one whose reach holds this share
+# of lag unit cells or more (about three times the unit's share of the
+# whole logic, 8%), is a lag cluster, with twice the two-input gates,
+# multiplexers, inverters, diodes and flops.
+set lag_share 0.25
 
 # Cluster contents: master and count
 set gates_common {
@@ -112,6 +116,10 @@ foreach inst [$block getInsts] {
   if {[regexp {^u_lag[./]} $name]} {
     dict incr lag_bins $key
     incr lag_cells
+  }
+  if {[regexp {^u_lag[./]u_settle[./]} $name] && ![regexp {table_entry} $name] &&
+      [$master findMTerm CLK] ne "NULL"} {
+    dict incr settle_bins $key
   }
 }
 set all_bins $logic_bins
@@ -220,7 +228,15 @@ proc cover {bins_name candidates reach} {
   return $centres
 }
 
-set centres [cover logic_bins $candidates $reach_logic]
+# The settle unit's pipeline registers first, the rest of the logic
+# after them, less what the settle clusters already reach
+set settle_centres [cover settle_bins $candidates $reach_settle]
+foreach centre $settle_centres {
+  foreach key [bins_near {*}$centre $reach_logic] {
+    dict unset logic_bins $key
+  }
+}
+set centres [concat $settle_centres [cover logic_bins $candidates $reach_logic]]
 
 # Kind of each cluster, by the share of lag unit cells in its reach
 set lag_count 0
@@ -236,11 +252,11 @@ foreach centre $centres {
       incr lag [dict get $lag_bins $key]
     }
   }
-  set kind [expr {$all > 0 && double($lag) / $all >= $lag_share ? "lag" : "logic"}]
+  set kind [expr {$centre in $settle_centres || $all > 0 && double($lag) / $all >= $lag_share ? "lag" : "logic"}]
   lappend clusters $kind $centre [expr {$all > 0 ? 100.0 * $lag / $all : 0}]
   incr lag_count [expr {$kind eq "lag"}]
 }
-puts "Spare cells: [llength $centres] clusters, $lag_count of them lag clusters"
+puts "Spare cells: [llength $centres] clusters, [llength $settle_centres] of them at the settle registers, $lag_count lag clusters"
 
 # ======================================================================
 # Rows and what already stands in them
