@@ -9,6 +9,8 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/a1.mk
+include eco/a1_eco.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/xprop/xprop.mk
 
@@ -27,7 +29,8 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all ci model-test bench place placed-netlist equiv-placed early early-eco layout-picture fast-layout-picture \
         floorplan-check fast-place fast-floorplan-check early-fast signoff signoff-run signoff-eco-run \
-        signoff-fast-run insertion own-checks-run own-checks fast-own-checks kit-check handoff sums clean
+        signoff-fast-run insertion own-checks-run own-checks fast-own-checks kit-check handoff sums clean \
+        a1-model-test a1-bench early-a1 spare-check a1-database signoff-a1-run a1-own-checks a1-layout-picture spare-picture
 
 all: place
 
@@ -93,11 +96,24 @@ fast-floorplan-check: fast-place
 early-fast: fast-synth
 	$(SIGNOFF) run signoff/dcu_fast.toml -j $(SIGNOFF_JOBS) --early $(FAST_SYNTH_NETLIST) --out $(BUILD)/signoff/fast_early
 
+# Revision A1: its model's tests, its bench, coverage and mutants on the
+# patched copies, and its constraints on the A1 netlist
+a1-model-test: a1-sources
+	cd $(A1_DIR) && python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	cd $(A1_DIR) && python3 model/gen_cases.py --lag-sections $(LAG_SECTIONS) --check
+
+a1-bench: a1-sources
+	$(SIGNOFF) run signoff/dcu_fast_a1.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/a1_ci
+
+early-a1: a1-synth
+	$(SIGNOFF) run signoff/dcu_fast_a1.toml -j $(SIGNOFF_JOBS) --early $(A1_SYNTH_NETLIST) --out $(BUILD)/signoff/a1_early
+
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
-ci: model-test bench rate-sections place equiv-placed early early-eco floorplan-check early-fast fast-floorplan-check
+ci: model-test bench rate-sections place equiv-placed early early-eco floorplan-check early-fast fast-floorplan-check \
+    a1-model-test a1-bench early-a1
 
 # ======================================================================
 # Sign-off
@@ -157,11 +173,63 @@ fast-own-checks: fast-flow-finish
 	mkdir -p $(FAST_CHECKS)
 	$(MAKE) own-checks-run $(FAST_OWN)
 	$(MAKE) kit-check
+	$(MAKE) spare-check
+
+# Revision A1 is checked on its patched layout as the base is, with the
+# placed DEF of the base for the floorplan check, since A1 moves no cell.
+# It uses one spare flop, its hold multiplexer and six OR gates, and at
+# most the buffers and diodes that its routing joins.
+A1_CHECKS    := $(BUILD)/checks/a1
+A1_RESULTS   := $(BUILD)/a1/results
+A1_SPARES    ?= 12
+A1_OWN        = OWN_RESULTS=$(A1_RESULTS) OWN_CONFIG=$(FAST_FLOW_CONFIG) \
+                OWN_SDC=$(ROOT)/constraints/dcu_fast_func.sdc OWN_CHECKS=$(A1_CHECKS) \
+                OWN_SIGNOFF=$(BUILD)/signoff/dcu_fast_a1
+
+# The ECO writes a DEF, and the gate-level checks and views read a
+# database of it.
+a1-database: $(A1_RESULTS)/6_final.odb
+
+$(A1_RESULTS)/6_final.odb: $(A1_RESULTS)/6_final.def eco/a1_database.tcl
+	A1_DEF=$< A1_DB=$@ $(LAYOUT_TOOL) -exit -no_splash -no_init eco/a1_database.tcl \
+		> $(A1_RESULTS)/database.log 2>&1 || { tail -20 $(A1_RESULTS)/database.log; exit 1; }
+
+a1-own-checks: a1-database
+	mkdir -p $(A1_CHECKS)
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(FAST_FLOW_RESULTS)/3_3_place_gp.def FLOORPLAN_CONFIG=$(FAST_FLOW_CONFIG) \
+		FLOORPLAN_LOG=$(A1_CHECKS)/check_floorplan.log
+	$(MAKE) insertion $(A1_OWN)
+	$(MAKE) scan-shift LAYOUT_DB=$(A1_RESULTS)/6_final.odb CHECKS_DIR=$(A1_CHECKS)
+	$(MAKE) xprop LAYOUT_DB=$(A1_RESULTS)/6_final.odb CHECKS_DIR=$(A1_CHECKS)
+	$(MAKE) kit-check KIT_CHECK_CONFIG=signoff/dcu_fast_a1.toml KIT_CHECK_LEVEL=dcu_fast_a1 \
+		KIT_CHECK_DEF=$(A1_RESULTS)/6_final.def
+	$(MAKE) spare-check SPARE_DEF=$(A1_RESULTS)/6_final.def SPARE_USED=$(A1_SPARES) \
+		SPARE_LOG=$(A1_CHECKS)/check_spares.log
+	$(MAKE) a1-eco-checks
+
+signoff-a1-run:
+	$(SIGNOFF) run signoff/dcu_fast_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+KIT_CHECK_CONFIG ?= signoff/dcu_fast.toml
+KIT_CHECK_LEVEL  ?= dcu_fast
+KIT_CHECK_DEF    ?= $(FAST_FLOW_RESULTS)/6_final.def
 
 kit-check:
-	cd $(ROOT) && python3 scripts/check_kit_update.py --config signoff/dcu_fast.toml \
-		--report $(BUILD)/signoff/dcu_fast/report.json --def $(FAST_FLOW_RESULTS)/6_final.def \
+	cd $(ROOT) && python3 scripts/check_kit_update.py --config $(KIT_CHECK_CONFIG) \
+		--report $(BUILD)/signoff/$(KIT_CHECK_LEVEL)/report.json --def $(KIT_CHECK_DEF) \
 		--kit $(FAST_KIT) --flow-logs $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/fast
+
+# Spare clusters of a layout: counts by type, ties, flops, and the reach
+# from every logic cell. The base uses none of them.
+SPARE_DEF  ?= $(FAST_FLOW_RESULTS)/6_final.def
+SPARE_USED ?= 0
+SPARE_LOG  ?= $(FAST_CHECKS)/check_spares.log
+
+spare-check:
+	mkdir -p $(dir $(SPARE_LOG))
+	CHECK_DEF=$(SPARE_DEF) CHECK_SPARES_USED=$(SPARE_USED) $(LAYOUT_TOOL) -exit -no_splash -no_init \
+		scripts/check_spares.tcl > $(SPARE_LOG) 2>&1; \
+		status=$$?; grep -v '^\[INFO\|^read \|^generated-by' $(SPARE_LOG); exit $$status
 
 signoff-eco-run:
 	$(SIGNOFF) run signoff/dcu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -181,14 +249,20 @@ signoff: flow-finish
 	$(MAKE) fast-flow-finish
 	$(MAKE) signoff-fast-run
 	$(MAKE) fast-own-checks
+	$(MAKE) a1-sources a1-synth
+	$(MAKE) a1-eco
+	$(MAKE) a1-database
+	$(MAKE) signoff-a1-run
+	$(MAKE) a1-own-checks
 	$(MAKE) handoff
 	$(MAKE) sums
 
-# Sums of the frozen, ECO and 140 MHz layouts, to compare a rebuild with
-# the signed-off ones in runs/handoff.rst
+# Sums of the frozen, ECO, 140 MHz and A1 layouts, to compare a rebuild
+# with the signed-off ones in runs/handoff.rst
 LAYOUT_SUMS := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds \
                $(BUILD)/eco/results/6_final.def $(BUILD)/eco/results/6_final.gds \
-               $(FAST_FLOW_RESULTS)/6_final.def $(FAST_FLOW_RESULTS)/6_final.gds
+               $(FAST_FLOW_RESULTS)/6_final.def $(FAST_FLOW_RESULTS)/6_final.gds \
+               $(A1_RESULTS)/6_final.def $(A1_RESULTS)/6_final.gds
 
 # The GDS holds its time of writing, so its sum leaves the dates out.
 sums:
@@ -212,6 +286,19 @@ layout-picture: $(FLOW_RESULTS)/6_final.def
 
 fast-layout-picture: $(FAST_FLOW_RESULTS)/6_final.def
 	$(call layout_picture,$<,$(ROOT)/runs/layout_fast.png)
+
+a1-layout-picture: $(A1_RESULTS)/6_final.def
+	$(call layout_picture,$<,$(ROOT)/runs/layout_a1.png)
+
+# Spare clusters (red) and the lag unit (blue) of the 140 MHz base
+PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist,\
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+
+spare-picture: $(FAST_FLOW_RESULTS)/6_final.def
+	python3 scripts/spare_picture.py $< $(BUILD)/spares.svg --lef $(PICTURE_LEFS)
+	$(PICTURE_QUANTIZE) $(BUILD)/spares.svg -colors 32 PNG8:$(ROOT)/runs/spares.png
+	ls -l $(ROOT)/runs/spares.png
 
 # DEF, GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen and ECO
 # layouts, with their sums, and the SDC read back on the views alone
