@@ -30,7 +30,7 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
 .PHONY: all ci model-test bench place placed-netlist equiv-placed early early-eco layout-picture fast-layout-picture \
         floorplan-check fast-place fast-floorplan-check early-fast signoff signoff-run signoff-eco-run \
         signoff-fast-run insertion own-checks-run own-checks fast-own-checks kit-check handoff sums clean \
-        a1-model-test a1-bench early-a1 spare-check a1-database signoff-a1-run a1-own-checks a1-layout-picture spare-picture
+        a1-model-test a1-bench early-a1 spare-check signoff-a1-run a1-own-checks a1-layout-picture spare-picture
 
 all: place
 
@@ -186,15 +186,7 @@ A1_OWN        = OWN_RESULTS=$(A1_RESULTS) OWN_CONFIG=$(FAST_FLOW_CONFIG) \
                 OWN_SDC=$(ROOT)/constraints/dcu_fast_func.sdc OWN_CHECKS=$(A1_CHECKS) \
                 OWN_SIGNOFF=$(BUILD)/signoff/dcu_fast_a1
 
-# The ECO writes a DEF, and the gate-level checks and views read a
-# database of it.
-a1-database: $(A1_RESULTS)/6_final.odb
-
-$(A1_RESULTS)/6_final.odb: $(A1_RESULTS)/6_final.def eco/a1_database.tcl
-	A1_DEF=$< A1_DB=$@ $(LAYOUT_TOOL) -exit -no_splash -no_init eco/a1_database.tcl \
-		> $(A1_RESULTS)/database.log 2>&1 || { tail -20 $(A1_RESULTS)/database.log; exit 1; }
-
-a1-own-checks: a1-database
+a1-own-checks:
 	mkdir -p $(A1_CHECKS)
 	$(MAKE) floorplan-check FLOORPLAN_DEF=$(FAST_FLOW_RESULTS)/3_3_place_gp.def FLOORPLAN_CONFIG=$(FAST_FLOW_CONFIG) \
 		FLOORPLAN_LOG=$(A1_CHECKS)/check_floorplan.log
@@ -251,7 +243,6 @@ signoff: flow-finish
 	$(MAKE) fast-own-checks
 	$(MAKE) a1-sources a1-synth
 	$(MAKE) a1-eco
-	$(MAKE) a1-database
 	$(MAKE) signoff-a1-run
 	$(MAKE) a1-own-checks
 	$(MAKE) handoff

@@ -371,3 +371,101 @@ below repeats it for the worst macro.
 
 The SRAM clock lead therefore carries the read path as well as the hold
 into the macros, and the lead's floor of 0.7 ns stays as at 120 MHz.
+
+9 Spare cells and revision A1
+=============================
+
+9.1 Spare cells
+---------------
+
+The 140 MHz layout is the all-layer base of release 1.2, with the
+function of release 1.1 (revision A0), and carries spare cells so that a
+later functional change can be made in metal alone. The 120 MHz layouts
+carry none and stay as released, so a change to that grade still needs
+every mask.
+
+Spares are inserted after global placement in clusters inside the
+standard-cell regions, never in the channels between the macros, and are
+fixed where they stand. Every logic cell outside the channels lies within
+150 um of a cluster. The cells in the channels (the macros' capture and
+write flops, their ties and the banks' clock buffers) lie up to about
+460 um from one, since no cluster may stand there, and the spare check
+bounds them at 500 um. Meeting that reach over the west and east regions
+and the bands along the queue pin rows takes about 55 clusters, and the
+smallest cluster below holds 15 cells, so the spares cost about 1.3% of
+the instances before any extra density, against the plan's estimate of
+about 1%. The lag unit, which holds the
+settle compare, is the logic most likely to change, so the settle unit's
+pipeline registers (the jump length and the loop cycle 3 metric
+registers) each have a cluster within 40 um, and clusters over the lag
+unit carry twice the gates. A change in the lag loop has no cycle to
+spare for a long detour.
+
+The contents of the two kinds of cluster are given below.
+
+.. table:: Cluster contents
+
+   =============================== ======== ==========
+   Cells                           Common   Lag unit
+   =============================== ======== ==========
+   sg13g2_nand2_2, nor2_2          1 each   2 each
+   sg13g2_and2_2, or2_2            1 each   2 each
+   sg13g2_a21oi_2, o21ai_1         1 each   1 each
+   sg13g2_xor2_1                   1        1
+   sg13g2_mux2_2                   1        2
+   sg13g2_inv_2                    1        2
+   sg13g2_buf_2, buf_4             1, 0     1, 1
+   sg13g2_antennanp (unconnected)  1        2
+   sg13g2_sdfrbpq_2                1        2
+   Tie cells                       3        5
+   =============================== ======== ==========
+
+Gate inputs are tied, at most eight to a tie cell, and gates, diodes and
+ties are dont_touch. The first tie of a cluster is a high tie, which
+holds the flops' resets. The spare flops are scan flops on the ungated
+core clock, with their data tied and their reset tied off like the
+registers that have no reset, and are left free for the tree builder.
+They are spliced into the core chains, ahead of the nearest flop of a
+chain and never at its ends, so that a flop that a change takes stays
+scanned and the chains stay within one flop of each other. None of the
+spares is a cell that the kit update bans.
+
+9.2 Revision A1
+---------------
+
+Revision A1 gives a calibration shot the settle time of entry 31 (the
+Interface Specification, section 3.5.1). Selecting ``W[31]`` ahead of the
+output settle register would put twelve multiplexers into loop cycle 4,
+which cannot be pipelined. A1 therefore forces the metric instead. CAL is
+held in one register, ``u_lag.jump_calibration``, loaded with the jump
+registers and, like them, without a reset. For a calibration shot it is
+ORed into the data inputs of ``u_settle.jump_length[19:16]``,
+``jump_length[0]`` and ``metric_over_x``. Bit 16 of the metric is then 1
+and the carried length high part is 16, above every threshold's high
+part (at most 15), so no entry from 0 to 30 matches and entry 31 gives
+``W[31]``. Nothing in loop cycle 4 changes, and SETTLE and ``T`` still
+come from the output settle register.
+
+The flag is read by ``metric_over_x`` four edges after it is loaded.
+Shots enter the loop at least four edges apart, so the next shot loads
+the flag at that same edge at the earliest, and the register still holds
+the shot's own flag.
+
+The RTL, the reference model and the bench of A1 are patches that the
+build applies to copies of the A0 sources, so ``rtl/`` and ``tb/`` stay
+at A0 and every base rebuilds as released.
+
+9.3 The metal-only change
+-------------------------
+
+A1 is a scripted stage on the routed, signed-off base. The netlist patch
+is made at nets that exist in both netlists and is mapped onto spares:
+one spare flop holds CAL, a spare multiplexer beside it holds the flag
+between shots (the flop is on the ungated clock, and the multiplexer's
+select is the jump gate's enable), and six spare OR gates stand beside
+the registers that they feed. No cell is added, removed, resized or
+moved. Every net that the patch does not touch keeps its wiring, the
+clock tree and TopMetal1 included, and only the changed nets are routed.
+Antenna rules are met by metal bridges, and hold on the new paths by
+wire. The A1 RTL synthesized at 7.143 ns is the netlist against which
+the patched layout is proved.

@@ -1,10 +1,10 @@
 .. ======================================================================
-.. README.rst    Kit-update ECO of the frozen layout
+.. README.rst    Kit-update ECO and the metal-only revision A1
 .. ======================================================================
 
-==============
-Kit update ECO
-==============
+================================
+Kit update ECO and revision A1
+================================
 
 The kit update is applied to Echinus-DCU as an ECO on the frozen routed
 database. The frozen RTL, constraints and flow scripts stay as they are,
@@ -164,3 +164,95 @@ Target           Action
 
 The repair margins (``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``) and the kept
 share (``ECO_KEEP_SHARE``) can be set on the make command line.
+
+5 Revision A1
+-------------
+
+Revision A1 is a metal-only change of the routed 140 MHz base (level
+``dcu_fast``), made on its spare cells (the Design Specification,
+section 9). The A0 sources stay as they are. ``make a1-sources`` copies
+``rtl/``, ``tb/``, ``model/`` and ``tests/cases/`` into ``build/a1`` and
+applies ``a1/rtl.patch``, ``a1/model.patch`` and ``a1/bench.patch`` in
+that order, without fuzz, and the patched model writes the A1 stream
+there. ``designs/dcu_fast_a1.json`` names the copies.
+
+5.1 Netlist patch
+~~~~~~~~~~~~~~~~~
+
+The patch is a table of edits in ``a1_edits.tcl``, made at nets that
+exist in the base and in the resynthesized A1 netlist. Each role takes
+a free spare of its master by distance, and the roles with the least
+slack choose first. The edits are given below.
+
+.. table:: Edits of revision A1
+
+   ========================= ========= =======================================
+   Role                      Spare     Connections
+   ========================= ========= =======================================
+   CAL register              flop      D from the hold multiplexer; clock,
+                                       scan pins and tied reset as in the base
+   Hold multiplexer          mux2      A0 from the CAL register, A1 from
+                                       ``lag_word[53]`` (CAL into ``u_lag``),
+                                       S from the enable of ``u_lag.u_jump_gate``
+   Forced length, 5 bits     or2 (5)   A from the old D net of
+                                       ``jump_length[19:16]`` and ``[0]``,
+                                       B from the CAL register, X to D
+   Forced magnitude          or2       The same for ``metric_over_x``
+   ========================= ========= =======================================
+
+A used spare leaves its tie on the reconnected pins only. Unused spares,
+the ties and every other cell stay as they are, fill included.
+
+5.2 Routing with the wiring held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router left to itself rewires neighbouring nets and clock trunks. The
+stage therefore routes in a scratch session from the patched DEF, in
+which every other net is held as special wiring, shape by shape, and
+only the changed nets are routed. Their wiring is then spliced into the
+patched DEF (``a1_route.tcl``, ``a1_splice.tcl``). Antenna faults may be
+cured by metal bridges only, since a diode or a repeater would add a
+cell. A spare whose pins the held wiring shuts in is passed over in the
+next round, which takes the next spare of its master, and a shut-in
+spare diode is passed over in the same way.
+
+Held wiring has no non-default rule, so every clock segment routed under
+``CTS_NDR_0`` is covered by a routing obstruction on its layer, widened
+by the rule's spacing less the layer's default. The changed nets thus
+keep 0.56 um from clock wires on Metal2 and Metal4 and 0.44 um on Metal3
+and Metal5. The router reports the held wires against their own
+obstructions, so only violations that name a changed net are counted in
+the routing session.
+
+5.3 Checks of the stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``a1_final.tcl`` checks the result's rules, antennas and wiring, extracts
+it with the updated rules at 1.12 (slow) and 0.88 (fast) times the
+capacitance, and times every changed net at both corners, on the base
+and on the result. Before the database is written, every unused spare
+gate, diode and tie, and each unused tie's net, is set dont_touch as in
+the base. The check of the written database fails on any of them
+without it. ``a1_spacing.py`` fails on any changed-net segment that runs
+beside a wire of a non-default rule, on the same layer, closer than the
+rule's spacing. ``a1_checks.tcl`` compares the result's DEF with the
+base's entry by entry and fails on any cell added, removed, moved or
+resized, and on any change to a net that was not patched. ``a1_masks.py``
+compares the two GDS streams layer by layer and lists the masks that
+changed. It fails on any change outside Metal1 to Metal5 and Via1 to
+Via4.
+
+5.4 Make targets
+~~~~~~~~~~~~~~~~
+
+The targets of the revision are listed below.
+
+=================  ======================================================
+Target             Action
+=================  ======================================================
+``a1-sources``     Patched copies of the A0 sources and the A1 stream
+``a1-synth``       The A1 RTL synthesized at 7.143 ns (``files.synth``)
+``a1-eco``         The metal-only stage on a copy of the routed base, into
+                   ``build/a1/results`` (DEF, GDS, odb, netlist, summary)
+``a1-eco-checks``  Cells, held wiring, rules and masks against the base
+=================  ======================================================

@@ -44,5 +44,6 @@ export HOLD_SLACK_MARGIN = 0.15
 # ----------------------------------------------------------------------
 
 # Spare clusters for metal-only revisions, added after global placement
-# and stitched into the chains (place_spares.tcl, spare_cells.tcl)
+# and spliced into the chains (place_spares.tcl, spare_cells.tcl,
+# spare_chains.tcl)
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_spares.tcl

@@ -31,16 +31,16 @@ dcu_eco,timed_endpoints,34905
 dcu_eco,wire_length_um,3.65495e+06
 dcu_fast,bench_cycles_per_shot,4
 dcu_fast,bench_empty_latency_cycles,24
-dcu_fast,cell_area_um2,1.00773e+06
+dcu_fast,cell_area_um2,1.02909e+06
 dcu_fast,core_area_um2,3.00814e+06
 dcu_fast,die_area_um2,3.10609e+06
 dcu_fast,excepted_endpoints,8134
 dcu_fast,exceptions,16
-dcu_fast,hold_slack_ns,0.042263
+dcu_fast,hold_slack_ns,0.118432
 dcu_fast,max_delays_ns,63.81
 dcu_fast,period_ns,7.143
-dcu_fast,power_mw,21.5995
-dcu_fast,setup_slack_ns,0.650526
+dcu_fast,power_mw,23.4659
+dcu_fast,setup_slack_ns,0.497372
 dcu_fast,synth_cells,48800
-dcu_fast,timed_endpoints,34965
-dcu_fast,wire_length_um,3.55039e+06
+dcu_fast,timed_endpoints,35117
+dcu_fast,wire_length_um,3.58047e+06

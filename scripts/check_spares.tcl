@@ -8,6 +8,7 @@ proc setting {name default} {
 }
 set def_file [setting CHECK_DEF $root/build/flow/results/ihp-sg13g2/echinus_dcu/fast/6_final.def]
 set reach_um [setting CHECK_SPARE_REACH 150]
+set channel_reach_um [setting CHECK_CHANNEL_REACH 500]
 set used_max [setting CHECK_SPARES_USED 0]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -222,6 +223,8 @@ puts [format "Largest distance to a cluster: %.1f um from a logic cell (%s), %.1
   $logic_reach [lindex $worst(logic) 1] $channel_reach [lindex $worst(channel) 1]]
 check [expr {$logic_reach <= $reach_um}] [format "every logic cell outside the channels within %.0f um of a cluster (%.1f)" \
   $reach_um $logic_reach]
+check [expr {$channel_reach <= $channel_reach_um}] [format "every cell in the channels within %.0f um of a cluster (%.1f)" \
+  $channel_reach_um $channel_reach]
 
 puts "Spare check: $::failures failed"
 exit [expr {$::failures > 0}]
