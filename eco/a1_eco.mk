@@ -116,17 +116,19 @@ a1-eco: $(FAST_KIT_FILES)
 	  echo "Masks"; cat $(A1_ECO_WORK)/masks.txt; } > $(A1_ECO_RESULTS)/a1_summary.txt
 	cat $(A1_ECO_RESULTS)/a1_summary.txt
 
-# Cells, held wiring, rule checks of the result and the mask list, each
-# against the copied base
+# Cells, held wiring, clock spacing, rule checks of the result, dont_touch
+# of the written database and the mask list, each against the copied base
 a1-eco-checks:
 	tclsh $(A1_ECO_SOURCE)/a1_checks.tcl $(A1_ECO_BASE)/6_final.def $(A1_ECO_RESULTS)/6_final.def \
 		$(A1_ECO_WORK)/changed_nets.txt
+	$(A1_ECO_PYTHON) $(A1_ECO_SOURCE)/a1_spacing.py $(A1_ECO_RESULTS)/6_final.def $(A1_ECO_WORK)/changed_nets.txt \
+		--lef $(A1_ECO_PLATFORM)/lef/sg13g2_tech.lef
 	cd $(A1_ECO_WORK) && \
-	A1_TAG=check A1_DEF=$(A1_ECO_RESULTS)/6_final.def A1_CHECKS_ONLY=1 \
+	A1_TAG=check A1_DB=$(A1_ECO_RESULTS)/6_final.odb A1_CHECKS_ONLY=1 \
 	A1_WORK_DIR=$(A1_ECO_WORK) A1_KIT_DIR=$(FAST_KIT) A1_SDC=$(ROOT)/constraints/dcu_fast_func.sdc \
 	A1_TOOL_TCL=$(TOOLS_DIR)/a1_eco_tool.tcl \
 	$(A1_ECO_RUN) $(A1_ECO_SOURCE)/a1_final.tcl > $(A1_ECO_LOGS)/checks.log 2>&1; \
-		status=$$?; grep -E '^(pass|FAIL)|violations|faults' $(A1_ECO_LOGS)/checks.log; exit $$status
+		status=$$?; grep -E '^(pass|FAIL)|violations|faults|dont_touch' $(A1_ECO_LOGS)/checks.log; exit $$status
 	$(A1_ECO_PYTHON) $(A1_ECO_SOURCE)/a1_masks.py $(A1_ECO_BASE)/6_final.gds $(A1_ECO_RESULTS)/6_final.gds \
 		--lyp $(A1_ECO_PLATFORM)/sg13g2.lyp --allowed $(A1_ECO_MASKS) --threads $(THREADS) \
 		--report $(A1_ECO_WORK)/masks_check.txt

@@ -36,12 +36,16 @@ foreach sram $srams {
   read_liberty -corner slow $sram_dir/lib/${sram}_slow_1p08V_125C.lib
   read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
 }
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach sram $srams {
-  read_lef $sram_dir/lef/$sram.lef
+if {[info exists ::env(A1_DB)]} {
+  read_db $::env(A1_DB)
+} else {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach sram $srams {
+    read_lef $sram_dir/lef/$sram.lef
+  }
+  read_def $::env(A1_DEF)
 }
-read_def $::env(A1_DEF)
 set block [ord::get_db_block]
 
 # Functional mode with the built tree, scan held off
@@ -50,10 +54,68 @@ source $::env(A1_SDC)
 source $kit_dir/setRC.tcl
 
 # ======================================================================
+# Unused spares
+# ======================================================================
+
+# The DEF carries no dont_touch, so the database is given it again as
+# the base flow set it: gates, diodes and ties, with the ties' nets.
+# Flops stay free. A gate is unused while every input is on a tie and no
+# output has a load, a diode while it is open, and a tie while it feeds
+# spares alone. Used spares are logic now and stay free.
+proc tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other isInputSignal]} {
+          return 0
+        }
+      }
+      return 1
+    }
+  }
+  return 0
+}
+
+proc unused_spares {block} {
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+      continue
+    }
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set unused 1
+    set tie_net NULL
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$net ne "NULL" && ![tie_driver $net]} {
+          set unused 0
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+        set tie_net $net
+        foreach load [$net getITerms] {
+          if {$load ne $iterm && ([llength $inputs] > 0 || ![string match spare_* [[$load getInst] getName]])} {
+            set unused 0
+          }
+        }
+      }
+    }
+    if {$unused} {
+      lappend kept $inst
+      if {[llength $inputs] == 0 && $tie_net ne "NULL"} {
+        lappend kept $tie_net
+      }
+    }
+  }
+  return $kept
+}
+
+# ======================================================================
 # Routing and antenna checks
 # ======================================================================
 
-# Run on the result, and alone as a check that fails on any fault
+# Run on the result, and alone as a check that fails on any fault. The
+# written database is also checked for unused spares without dont_touch.
 set checks_only [expr {[info exists ::env(A1_CHECKS_ONLY)] && $::env(A1_CHECKS_ONLY)}]
 if {$checks_only || [info exists ::env(A1_RESULTS_DIR)]} {
   set faults 0
@@ -63,8 +125,19 @@ if {$checks_only || [info exists ::env(A1_RESULTS_DIR)]} {
     note $label $count
     incr faults $count
   }
+  if {[info exists ::env(A1_DB)]} {
+    set loose 0
+    foreach object [unused_spares $block] {
+      if {![$object isDoNotTouch]} {
+        incr loose
+        puts "no dont_touch: [$object getName]"
+      }
+    }
+    note "spares without dont_touch" $loose
+    incr faults $loose
+  }
   if {$checks_only} {
-    puts "[expr {$faults == 0 ? "pass" : "FAIL"}]  router, antenna and wiring checks of the result"
+    puts "[expr {$faults == 0 ? "pass" : "FAIL"}]  router, antenna, wiring and dont_touch checks of the result"
     exit [expr {$faults > 0}]
   }
 }
@@ -140,6 +213,11 @@ if {[info exists ::env(A1_RESULTS_DIR)]} {
       }
     }
   }
+  set kept [unused_spares $block]
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+  note "spares and tie nets kept" [llength $kept]
   write_db $results_dir/6_final.odb
   write_verilog -remove_cells $physical_only $results_dir/6_final.v
 }

@@ -55,7 +55,8 @@ proc centre {inst} {
 
 # A tie net is driven by a cell without inputs. A spare is free while
 # every data input is tied and no output drives anything but scan
-# inputs. Clock, scan and reset pins of a spare flop keep what the base
+# inputs, directly or through buffers that hold repair put into the
+# chain. Clock, scan and reset pins of a spare flop keep what the base
 # gave them.
 set kept_pins {CLK SCE SCD RESET_B}
 
@@ -73,6 +74,30 @@ proc tie_net {net} {
   return 0
 }
 
+proc scan_loads_only {net driver} {
+  foreach load [$net getITerms] {
+    if {$load eq $driver || [[$load getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    set inputs 0
+    set outputs {}
+    foreach iterm [[$load getInst] getITerms] {
+      incr inputs [$iterm isInputSignal]
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    if {$inputs != 1 || [llength $outputs] != 1} {
+      return 0
+    }
+    set output [lindex $outputs 0]
+    if {[$output getNet] eq "NULL" || ![scan_loads_only [$output getNet] $output]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc free_spare {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ne "SIGNAL"} {
@@ -84,12 +109,8 @@ proc free_spare {inst} {
       if {$pin ni $::kept_pins && ($net eq "NULL" || ![tie_net $net])} {
         return 0
       }
-    } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-      foreach load [$net getITerms] {
-        if {$load ne $iterm && [[$load getMTerm] getName] ne "SCD"} {
-          return 0
-        }
-      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![scan_loads_only $net $iterm]} {
+      return 0
     }
   }
   return 1

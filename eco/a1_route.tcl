@@ -62,10 +62,52 @@ note "nets rerouted" [dict size $changed]
 # wire copied shape by shape into special wiring, which the router takes
 # as fixed metal. Nets without a wire are made special too, so that
 # nothing else is routed.
+
+# Special wiring carries no non-default rule, so the router would keep
+# only the default spacing from a held clock wire. Every segment routed
+# under a rule therefore gets an obstruction on its layer, widened by
+# the rule's spacing less the layer's, which the router keeps its
+# default spacing from. Tapers near the pins have no rule and get none.
+proc keep_rule_spacing {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set rule NULL
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                         $odb::dbWireDecoder_VWIRE]} {
+      set rule NULL
+      set last {}
+    } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+      set rule [$decoder getRule]
+    } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set last [$decoder getPoint]
+    } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+      set layer [$decoder getLayer]
+      if {$rule ne "NULL" && [llength $last] == 2 && [$rule getLayer] eq $layer} {
+        set extra [expr {[$rule getSpacing] - [$layer getSpacing]}]
+        if {$extra > 0} {
+          set bloat [expr {[$rule getWidth] / 2 + $extra}]
+          lassign $last x0 y0
+          lassign $point x1 y1
+          lappend ::rule_obstructions [odb::dbObstruction_create $::block $layer \
+            [expr {min($x0, $x1) - $bloat}] [expr {min($y0, $y1) - $bloat}] \
+            [expr {max($x0, $x1) + $bloat}] [expr {max($y0, $y1) + $bloat}]]
+        }
+      }
+      set last $point
+    }
+  }
+}
+
 proc hold_net {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     incr ::held_wires
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      keep_rule_spacing $wire
+    }
     set special [odb::dbSWire_create $net ROUTED]
     set shapes [odb::dbWireShapeItr]
     set shape  [odb::dbShape]
@@ -98,6 +140,7 @@ set held {}
 set held_wires 0
 set held_segments 0
 set held_vias 0
+set rule_obstructions {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
     continue
@@ -108,6 +151,7 @@ foreach net [$block getNets] {
 note "nets held" [llength $held]
 note "held nets with wire" $held_wires
 note "held segments and vias" "$held_segments $held_vias"
+note "rule spacing obstructions" [llength $rule_obstructions]
 note "wiring held in (s)" [elapsed $start]
 
 # Hold detours, by net: the router adds turns up to the given length.
@@ -129,15 +173,27 @@ set start [clock milliseconds]
 global_route -verbose
 note "global route (s)" [elapsed $start]
 
+# Held wiring lies inside its own spacing obstructions, which the
+# router reports by the thousand. Only violations that name a changed
+# net are counted, and the spliced result is checked again in full.
 proc count_violations {path} {
   if {![file exists $path]} {
     return 0
   }
   set channel [open $path r]
-  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  set count 0
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channel]] {
+    foreach source [regexp -all -inline {\S+} [string map {\\ {}} $sources]] {
+      if {[string match net:* $source] && [string range $source 4 end] in $::changed_names} {
+        incr count
+        break
+      }
+    }
+  }
   close $channel
   return $count
 }
+set changed_names [lmap name [dict keys $changed] {string map {\\ {}} $name}]
 
 # Held wiring can pass over a spare output that the base left open, so
 # that the router finds no way into it. Such spares are recorded, and
@@ -174,11 +230,18 @@ note "router violations" [count_violations $work_dir/route_drc.rpt]
 # ======================================================================
 
 # A net that the bridges leave over the ratio takes the nearest free
-# spare diode in metal, and is routed again. Diodes are never added.
+# spare diode in metal, and is routed again. Diodes are never added, and
+# one found shut in by an earlier round is passed over.
+set blocked_spares {}
+if {[file exists $work_dir/blocked_spares.txt]} {
+  set blocked_spares [read_lines $work_dir/blocked_spares.txt]
+}
+
 proc free_diodes {} {
   set diodes {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" || ![string match spare_* [$inst getName]]} {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" || ![string match spare_* [$inst getName]]
+        || [$inst getName] in $::blocked_spares} {
       continue
     }
     set free 1
@@ -284,9 +347,13 @@ dict for {name net} $changed {
 note "wire routed (um)" [format %.1f $total]
 lappend summary {*}$lengths
 
-# Held nets go back to plain nets without wire before the DEF is
-# written, since only the changed nets' wiring is taken from it and some
-# held patches are too narrow for a special path.
+# Held nets go back to plain nets without wire, and the spacing
+# obstructions are removed, before the DEF is written, since only the
+# changed nets' wiring is taken from it and some held patches are too
+# narrow for a special path.
+foreach obstruction $rule_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 foreach net $held {
   foreach wire [$net getSWires] {
     odb::dbSWire_destroy $wire
