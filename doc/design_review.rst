@@ -13,8 +13,8 @@ power plans and the design's own hazards. Each fault that a case could
 show is listed below with the fix taken and the test or run that covers
 it. The second table holds the cases of a later reading of the plan and
 the requirements, the third those of readings of the repository as a
-hand-off, and the fourth those of the plan for the 140 MHz grade and of
-its changes.
+hand-off, the fourth those of the plan for the 140 MHz grade and of
+its changes, and the fifth those of the spare cells and revision A1.
 
 1 First review
 ==============
@@ -390,3 +390,137 @@ read again with concrete cases. The findings are listed below.
      - Minor
      - The floorplan check fails the grade above 56%.
      - ``make fast-floorplan-check``, seen to fail with the bound at 54%
+
+5 Review of spare cells and revision A1
+=======================================
+
+The plan for spare cells in the 140 MHz base and for the metal-only
+revision A1 was read against the requirements, the RTL of the lag and
+settle units and the records of the 140 MHz grade and of the kit-update
+ECO, working a calibration shot through the loop cycle by cycle. The
+findings DR-22 to DR-27 are listed below.
+
+.. list-table:: Spare cell and A1 plan review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - Spares in both grades would change the 120 MHz database on which
+       the kit-update ECO was signed off, for no silicon.
+     - Serious
+     - Spares only in ``dcu_fast``. ``dcu`` and ``dcu_eco`` keep their
+       RTL, scripts and flow settings as released.
+     - The sums of the 120 MHz layouts in the release run of 1.2, equal
+       to those of 1.1
+   * - DR-23
+     - Copying the fan-in cones of the twelve ``output_settle`` flops
+       from a resynthesized netlist would copy the whole settle compare,
+       over 1,000 cells.
+     - Serious
+     - A table of edits at nets that exist in both netlists
+       (``eco/a1_edits.tcl``), one flop, one multiplexer and six OR
+       gates, proved against the resynthesized A1 netlist.
+     - The equiv and rtl checks of ``dcu_fast_a1``
+   * - DR-24
+     - A select of ``W[31]`` ahead of ``output_settle`` puts twelve
+       multiplexers into loop cycle 4.
+     - Serious
+     - The metric is forced: CAL is ORed into the data inputs of
+       ``jump_length[19:16]``, ``[0]`` and ``metric_over_x``.
+     - Dry runs D1 to D6 (``runs/spares.rst``) and the sign-off of
+       ``dcu_fast_a1``
+   * - DR-25
+     - An antenna repair that inserts a diode fails ``base_layers``.
+     - Serious
+     - Unconnected spare diodes in every cluster, and antenna repair by
+       metal bridges only in the stage.
+     - The antenna and frozen groups of ``dcu_fast_a1``
+   * - DR-26
+     - A free detailed route rewires neighbouring nets and clock trunks.
+     - Serious
+     - Every untouched net is held as special wiring and only the changed
+       nets are routed. The frozen table keeps ``clock_tree`` and
+       TopMetal1, and the goals hold cells added, removed, resized and
+       moved at zero.
+     - ``make a1-eco-checks`` (held nets compared entry by entry), the
+       frozen group and the insertion check of ``dcu_fast_a1``
+   * - DR-27
+     - A CAL register with a reset against a spare flop without one fails
+       the resets item, and 25 tied pins on one tie break the fanout
+       limit.
+     - Moderate
+     - The CAL register has no reset, like the jump registers, and the
+       spare flops' resets are tied high. Eight pins at most on a tie.
+     - The equiv check of ``dcu_fast_a1``, the electrical group and the
+       spare check of ``dcu_fast``
+
+A further review read the implementation of the plan (the spare script,
+the dry run D6 and the stage) with concrete cases, and found the faults
+R-1 to R-6 below.
+
+.. list-table:: Review of the spare and A1 implementation
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The routing session held the clock nets as plain special wiring,
+       so the changed nets lost the clock's wider spacing: 18 parallel
+       runs, 169.5 um in all, one track from a clock wire.
+     - Moderate
+     - While the wiring is held, each clock segment under a non-default
+       rule gets a routing obstruction widened by the rule's extra
+       spacing, taken out before the routed nets are written.
+     - ``eco/a1_spacing.py`` in ``make a1-eco-checks``: 20 stretches on
+       the old result (fails), 0 on the new
+   * - R-2
+     - Nothing in the base keeps the router off a spare's open output.
+       Two of the first eight spares that D6 picked could not be reached,
+       and the OR for ``jump_length[16]`` came from 203 um away.
+     - Moderate
+     - Open. Keep-outs over the 810 open pins while the base was routed
+       left 1,668 and 972 router violations (``runs/spares.rst``, section
+       4). The stage passes over a spare that it cannot reach.
+     - The stage's rounds, which name each spare passed over
+   * - R-3
+     - The spare-diode fallback took the same unreachable diode in every
+       round.
+     - Moderate
+     - The fallback passes over every spare diode that the router found
+       shut in. The fallback itself has not been seen to cure a forced
+       antenna fault, and no antenna fault came up in any dry run.
+     - A forced case with one diode listed as shut in, which then took
+       the next diode
+   * - R-4
+     - The A1 database, written from the DEF, lost ``dont_touch`` on the
+       spares and their tie nets.
+     - Minor
+     - The stage sets ``dont_touch`` on every unused spare gate, diode
+       and tie and on their tie nets before it writes the database.
+     - The stage's checks on the written database: 1,239 objects
+       without it on the old result (fails), 0 on the new
+   * - R-5
+     - Hold repair put buffers on the scan outputs of two spare flops,
+       which the patch then counted as used.
+     - Minor
+     - A spare flop is free while its output reaches only scan inputs,
+       through buffers or not.
+     - The patch log: 78 of 78 spare flops free, 76 before
+   * - R-6
+     - The cells in the channels lie up to 459 um from a cluster, against
+       a reach of 150 um for every logic cell.
+     - Minor
+     - No cluster may stand in a channel. The Design Specification,
+       section 9.1, gives the exception, and the spare check bounds those
+       cells at 500 um.
+     - ``make spare-check``, seen to fail with the bounds at 140 and
+       400 um

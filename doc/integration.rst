@@ -18,12 +18,13 @@ program it.
 
 The views below are written by ``make handoff`` from the routed
 databases, into ``build/views/`` for the frozen 120 MHz design,
-``build/views_eco/`` for its kit-update ECO and ``build/views_fast/`` for
-the 140 MHz grade. The timing models, parasitics and constraints of the
-ECO and of the 140 MHz grade are written with the updated placement RC and
-extraction rules. ``echinus_dcu.sha256`` in each folder holds the sums of
-all views, and ``make handoff`` prints them, so that a rebuild can be
-compared with the signed-off layouts (``runs/handoff.rst``).
+``build/views_eco/`` for its kit-update ECO, ``build/views_fast/`` for
+the 140 MHz base and ``build/views_a1/`` for its revision A1. The timing
+models, parasitics and constraints of the ECO and of the 140 MHz levels
+are written with the updated placement RC and extraction rules.
+``echinus_dcu.sha256`` in each folder holds the sums of all views, and
+``make handoff`` prints them, so that a rebuild can be compared with the
+signed-off layouts (``runs/handoff.rst``).
 
 .. table:: Hand-off views
 
