@@ -153,3 +153,43 @@ about 0.23 ns later at the slow corner, which the chip's balancing must
 take from the table above. Both grades hold the same RTL, in which each
 queue's SRAM gate opens from a register one cycle before every access
 (Design Specification, section 3.3).
+
+7 Revision A1 of the 140 MHz grade
+==================================
+
+Revision A1 of the 140 MHz grade changes one rule: a calibration shot
+(CAL = 1) leaves with the settle time of entry 31, ``W[31]``, whatever
+its settle metric, and the next shot's elapsed time counts that value
+(Interface Specification, section 3.5.1). Ports, registers, the register
+map, the rate and the latency are those of revision A0. Software that
+loads the settle table should give entry 31 the settle time wanted for
+calibration shots.
+
+A1 is a metal-only change of the 140 MHz base of release 1.2, made on its
+spare cells. Its layout has the base's cells in the base's places, fill
+included, the same clock tree, pins and outline, and the same TopMetal1
+straps. The masks that change are given below, from a layer-by-layer
+comparison of the two GDS streams (``runs/a1.rst``).
+
+.. table:: Masks of revision A1
+
+   ================================== ======================================
+   Layers                             A1 against the base
+   ================================== ======================================
+   Metal2, Metal3, Metal4, Metal5     Changed (the 23 rerouted nets)
+   Via1, Via2, Via3, Via4             Changed (396 via placements)
+   Activ, GatPoly, Cont, wells,       Unchanged
+   implants, Metal1
+   TopVia1, TopMetal1                 Unchanged
+   ================================== ======================================
+
+The timing views of A1 differ from the base's only on the paths through
+the changed nets. At the slow corner the worst setup slack is +0.499 ns
+(base +0.497 ns) and at the fast corner the worst hold slack +0.118 ns
+(base +0.118 ns), on paths that A1 does not touch, and the mean clock
+arrivals at the registers are within 0.4 ps of the base's at every
+corner (the held clock wires now carry the changed nets' coupling). Power on the bench workload
+is 23.5 mW, as for the base.
+
+The 120 MHz levels hold no spare cell, so any change to that grade still
+needs every mask.

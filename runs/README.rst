@@ -52,7 +52,18 @@ The runs that decided something are listed below, each with its record.
    F3  GDS, 140 MHz       +0.59      0.00     n/a       0        0   0       n/a        fast_grade.rst
    F4  GDS, 140 MHz       +0.57      0.00     n/a       0        0   0       n/a        fast_grade.rst
    F5  GDS, 140 MHz       see 6      0.00     see 6     0        0   0       n/a        fast_grade.rst
+   F6  GDS, spares        +0.61      0.00     n/a       0        0   0       n/a        spares.rst
+   F7  GDS, spares        +0.56      0.00     n/a       0        0   0       n/a        spares.rst
+   F8  GDS, spares        +0.60      0.00     n/a       0        0   0       n/a        spares.rst
+   F9  GDS, spares        +0.55      0.00     see 6     0        0   0       1,950,566  spares.rst
+   D7  A1 stage           +0.490     0.00     +0.078    n/a      0   0       n/a        a1.rst
    === ================== ========== ======== ========= ======== === ======= ========== ================
+
+Runs F6 to F9 rebuild the 140 MHz grade with spare cells, and F9 is the
+base of release 1.2. Dry runs D1 to D6 of revision A1 are listed in
+``spares.rst``, and D7, the stage as released, in ``a1.rst``, with the
+stage's own extraction. F9's area is that of every cell and macro from
+the flow's final report.
 
 Runs 14 and 15 rebuild the 120 MHz grade on the RTL of commit 614bd48,
 run 14 with the outline taken from the netlist and run 15 with the 1.0
@@ -149,30 +160,34 @@ command's own extraction.
 
 .. table:: Sign-off runs
 
-   ====== ========= ============ ========== ========= ======= ==== ======= ================
-   Run    Level     Layout       Setup (ns) Hold (ns) Verdict DRC  Minutes Record
-   ====== ========= ============ ========== ========= ======= ==== ======= ================
-   S1     dcu       02ca72c      +0.460     +0.077    FAIL    0    26.7    signoff_1.rst
-   S2     dcu       a425d5f      +0.803     +0.070    PASS    0    23.1    signoff_2.rst
-   S3     dcu       c605399      +0.343     +0.069    PASS    0    25.4    signoff_2.rst
-   E1     dcu_eco   ECO of S3    +0.098     +0.117    PASS    0    27.9    eco.rst
-   S4     dcu       c605399      +0.343     +0.069    PASS    0    22.2    signoff_2.rst
-   S5     dcu       run 12       +0.645     +0.050    FAIL    0    24.6    installed_cells.rst
-   S6     dcu       afeaa87      +0.689     +0.030    FAIL    0    24.4    signoff_3.rst
-   E2     dcu_eco   ECO of S6    +0.761     +0.076    FAIL    0    25.9    eco.rst
-   R1     dcu       147484a      +0.689     +0.030    PASS    0    57.3    this file
-   R1     dcu_eco   ECO of R1    +0.761     +0.076    PASS    0    57.3    this file
-   F1     dcu_fast  run F1       +0.099     +0.066    timing  n/a  2.7     fast_grade.rst
-   S7     dcu       run 14       +0.514     +0.089    FAIL    0    23.5    signoff_4.rst
-   F3     dcu_fast  run F3       +0.538     +0.062    stopped n/a  n/a     fast_grade.rst
-   S8     dcu       run 15       +0.356     +0.077    FAIL    0    23.1    signoff_4.rst
-   E4     dcu_eco   ECO of S8    +0.318     +0.082    FAIL    0    22.0    eco.rst
-   F4     dcu_fast  run F4       +0.440     +0.009    FAIL    0    22.5    fast_grade.rst
-   F5     dcu_fast  run F5       +0.651     +0.042    FAIL    0    23.9    fast_grade.rst
-   R2     dcu       4a35c2d      +0.356     +0.077    PASS    0    47.0    this file
-   R2     dcu_eco   ECO of R2    +0.318     +0.082    PASS    0    47.0    this file
-   R2     dcu_fast  4a35c2d      +0.651     +0.042    PASS    0    47.0    this file
-   ====== ========= ============ ========== ========= ======= ==== ======= ================
+   ====== =========== ============ ========== ========= ======= ==== ======= ================
+   Run    Level       Layout       Setup (ns) Hold (ns) Verdict DRC  Minutes Record
+   ====== =========== ============ ========== ========= ======= ==== ======= ================
+   S1     dcu         02ca72c      +0.460     +0.077    FAIL    0    26.7    signoff_1.rst
+   S2     dcu         a425d5f      +0.803     +0.070    PASS    0    23.1    signoff_2.rst
+   S3     dcu         c605399      +0.343     +0.069    PASS    0    25.4    signoff_2.rst
+   E1     dcu_eco     ECO of S3    +0.098     +0.117    PASS    0    27.9    eco.rst
+   S4     dcu         c605399      +0.343     +0.069    PASS    0    22.2    signoff_2.rst
+   S5     dcu         run 12       +0.645     +0.050    FAIL    0    24.6    installed_cells.rst
+   S6     dcu         afeaa87      +0.689     +0.030    FAIL    0    24.4    signoff_3.rst
+   E2     dcu_eco     ECO of S6    +0.761     +0.076    FAIL    0    25.9    eco.rst
+   R1     dcu         147484a      +0.689     +0.030    PASS    0    57.3    this file
+   R1     dcu_eco     ECO of R1    +0.761     +0.076    PASS    0    57.3    this file
+   F1     dcu_fast    run F1       +0.099     +0.066    timing  n/a  2.7     fast_grade.rst
+   S7     dcu         run 14       +0.514     +0.089    FAIL    0    23.5    signoff_4.rst
+   F3     dcu_fast    run F3       +0.538     +0.062    stopped n/a  n/a     fast_grade.rst
+   S8     dcu         run 15       +0.356     +0.077    FAIL    0    23.1    signoff_4.rst
+   E4     dcu_eco     ECO of S8    +0.318     +0.082    FAIL    0    22.0    eco.rst
+   F4     dcu_fast    run F4       +0.440     +0.009    FAIL    0    22.5    fast_grade.rst
+   F5     dcu_fast    run F5       +0.651     +0.042    FAIL    0    23.9    fast_grade.rst
+   R2     dcu         4a35c2d      +0.356     +0.077    PASS    0    47.0    this file
+   R2     dcu_eco     ECO of R2    +0.318     +0.082    PASS    0    47.0    this file
+   R2     dcu_fast    4a35c2d      +0.651     +0.042    PASS    0    47.0    this file
+   F7     dcu_fast    run F7       +0.553     +0.050    stopped n/a  n/a     spares.rst
+   F9     dcu_fast    run F9       +0.497     +0.118    FAIL    0    29.7    spares.rst
+   M1     dcu_fast_a1 run D6       n/a        n/a       stopped n/a  n/a     a1.rst
+   M2     dcu_fast_a1 run D7       +0.499     +0.118    FAIL    0    28.7    a1.rst
+   ====== =========== ============ ========== ========= ======= ==== ======= ================
 
 S1 failed on configuration items only (``signoff_1.rst``). S2 ran on the
 layout of run 6 in a separate checkout, S3 on that of run 11, which is
@@ -193,6 +208,13 @@ after its frozen group failed. S8, E4, F4 and F5 passed every group but
 the record, which held the previous layouts' figures or, for
 ``dcu_fast``, none. ``signoff.csv`` now holds the figures of S8, E4 and
 F5, whose layouts the release run of 1.1 rebuilds.
+
+F7 ran the timing and layout groups alone, and its whole run was stopped
+in DRC when F8 replaced its layout; M1 was stopped when the fixes of the
+A1 review changed the stage (``a1.rst``). F9 and M2 passed every check
+but the record, which held F5's figures for ``dcu_fast`` and no row for
+``dcu_fast_a1``. ``signoff.csv`` now holds the figures of S8, E4, F9 and
+M2.
 
 7 Release run of 1.0
 ====================

@@ -44,3 +44,18 @@ dcu_fast,setup_slack_ns,0.497372
 dcu_fast,synth_cells,48800
 dcu_fast,timed_endpoints,35117
 dcu_fast,wire_length_um,3.58047e+06
+dcu_fast_a1,bench_cycles_per_shot,4
+dcu_fast_a1,bench_empty_latency_cycles,24
+dcu_fast_a1,cell_area_um2,1.02909e+06
+dcu_fast_a1,core_area_um2,3.00814e+06
+dcu_fast_a1,die_area_um2,3.10609e+06
+dcu_fast_a1,excepted_endpoints,8134
+dcu_fast_a1,exceptions,16
+dcu_fast_a1,hold_slack_ns,0.11844
+dcu_fast_a1,max_delays_ns,63.81
+dcu_fast_a1,period_ns,7.143
+dcu_fast_a1,power_mw,23.4895
+dcu_fast_a1,setup_slack_ns,0.49858
+dcu_fast_a1,synth_cells,48697
+dcu_fast_a1,timed_endpoints,35119
+dcu_fast_a1,wire_length_um,3.5828e+06
