@@ -176,6 +176,18 @@ applies ``a1/rtl.patch``, ``a1/model.patch`` and ``a1/bench.patch`` in
 that order, without fuzz, and the patched model writes the A1 stream
 there. ``designs/dcu_fast_a1.json`` names the copies.
 
+The reference model and the bench of the copy give calibration shots
+``W[31]``, and the bench's scoreboard also compares the SETTLE field of
+every calibration shot with ``W[31]`` directly. The bench adds the run
+``+test=calibration``, which sends calibration shots through unsorted
+tables, back to back and after gaps, with field starts and underrun
+shots among them, and fails unless it has scored at least the counts of
+each case that the patched ``tb/README.rst`` lists (section 2.1 of the
+copy). The settle run's threshold cases, which used calibration shots to
+land on each threshold, use shots with CAL = 0 in the copy. The A1 bench
+fails on the A0 RTL (10 of its 12 runs), and the A0 bench fails on the
+A1 RTL.
+
 5.1 Netlist patch
 ~~~~~~~~~~~~~~~~~
 

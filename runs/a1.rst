@@ -61,7 +61,8 @@ four.
    ======================= ========= ========== ========= ==========
 
 The block's worst setup on the same extraction is +0.490 ns on A1 and
-+0.489 ns on the base, on a path that A1 does not touch.
++0.489 ns on the base, on a path that A1 does not touch. No new path
+needed a hold detour or a spare buffer.
 
 2 Stage checks
 ==============
@@ -139,7 +140,8 @@ The own checks passed on the A1 layout. The core clock's insertion delay
 is 2.497 ns at the slow corner and 1.060 ns at the fast one, and the
 SRAM clock lead 1.035 to 1.295 ns, read on M2's parasitics. The scan
 shift flushed all eight chains (7 x 880 or 881 core flops and 103 fabric
-flops, the same lengths as the base, with the CAL register in its chain).
+flops, the same lengths as the base, with the CAL register, the spare
+flop ``spare_c27_flop_0``, as flop 588 of chain 1).
 The four-state reset left no control output unknown. The spare check
 found 8 spares in use (one flop, one multiplexer and six OR gates), and
 the kit check no banned cell and the updated rules at all three corners.
