@@ -136,7 +136,7 @@ better than sign-off at the slow corner, so that margin should be kept.
 4 Hand-off views
 ================
 
-``make handoff`` writes the views of both layouts and reads their
+``make handoff`` writes the views of all four layouts and reads their
 constraints back on the views alone (``handoff.rst``). Each corner's
 timing model is written in a session of its own with only that corner's
 libraries, on an SDC without ``set_driving_cell``. The slow and fast
@@ -187,6 +187,10 @@ command's own extraction.
    F9     dcu_fast    run F9       +0.497     +0.118    FAIL    0    29.7    spares.rst
    M1     dcu_fast_a1 run D6       n/a        n/a       stopped n/a  n/a     a1.rst
    M2     dcu_fast_a1 run D7       +0.499     +0.118    FAIL    0    28.7    a1.rst
+   R3     dcu         e1f26e5      +0.356     +0.077    PASS    0    70.0    this file
+   R3     dcu_eco     ECO of R3    +0.318     +0.082    PASS    0    70.0    this file
+   R3     dcu_fast    e1f26e5      +0.497     +0.118    PASS    0    70.0    this file
+   R3     dcu_fast_a1 A1 of R3     +0.499     +0.118    PASS    0    70.0    this file
    ====== =========== ============ ========== ========= ======= ==== ======= ================
 
 S1 failed on configuration items only (``signoff_1.rst``). S2 ran on the
@@ -279,3 +283,58 @@ control logic at each level, with ``u_core_reset_sync.stage1`` never reset
 as the survivor, which the extra bench catches outside a release
 (``reset_release.rst``). The run is shorter than R1 (57.3 minutes for two
 levels) because of the DRC rules left out.
+
+9 Release run of 1.2
+====================
+
+R3 is one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit e1f26e5, with an empty build folder linked under ``/var/cache`` and
+``SIGNOFF_JOBS=12``, on a machine whose build cache had been emptied, so
+that every result was rebuilt from the committed files. It built the
+120 MHz layout, the ECO, the 140 MHz base with its spares and the A1
+stage on that base, ran the four whole sign-offs at the release bars, the
+own checks on the 120 MHz, 140 MHz and A1 layouts, the ECO's checks and
+insertion, the A1 stage's checks (cells, held wiring, spacing, router,
+antenna, dont_touch and masks), and ``make handoff`` for all four, and
+ended with exit 0 after 70.0 minutes (4,203 s; the minutes in the table
+are those of the whole command). It printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dcu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dcu_fast: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dcu_fast_a1: 31 passed; not applicable: rebuilt, levels, faults
+   pass  kept share 99.97% (at least 95%)
+   pass  banned instances 0
+   Kit update check: all passed
+   Spare check: 0 failed
+   pass  spares in use: 8 (at most 12) spare_c00_or2_2_0 spare_c02_or2_2_1 ...
+   pass  no cell added, removed, moved or resized, fill included
+   pass  every held net's connections and wiring exactly as in the base
+   masks changed: Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+   151a883c...  build/flow/results/ihp-sg13g2/echinus_dcu/base/6_final.def
+   7e5d0c07...  build/flow/results/ihp-sg13g2/echinus_dcu/base/6_final.gds (dates left out)
+   c4bfab4f...  build/eco/results/6_final.def
+   743e2fa6...  build/eco/results/6_final.gds (dates left out)
+   f7882565...  build/flow/results/ihp-sg13g2/echinus_dcu/fast/6_final.def
+   a2670656...  build/flow/results/ihp-sg13g2/echinus_dcu/fast/6_final.gds (dates left out)
+   5979354f...  build/a1/results/6_final.def
+   6fa1c9e8...  build/a1/results/6_final.gds (dates left out)
+
+The records of all four levels passed (17 of 17 items each), and every
+figure of ``signoff.csv`` equals R3's to its six digits, at each level.
+The four 120 MHz sums equal those of 1.1 (DR-22). The sums of F9's and
+D7's layouts were not written down before their build folder was lost,
+so the 140 MHz and A1 sums of R3 are the ones that ``handoff.rst`` now
+holds, and a rebuild is compared with them. The own checks gave the
+figures of the README's tables (insertion 2.495 and 1.060 ns at the
+base, 2.497 and 1.060 ns at A1; SRAM lead 1.035 to 1.295 ns; the eight
+chains flushed, 880 or 881 core flops and 103 on the host clock; every
+control output known after reset; spare reach 148.0 um, 459.1 um in the
+channels). At the release bars the command leaves extra benches out and,
+above 10,000 cells, the kit's extra DRC rules. Its mutant check caught 29
+of 30 drawn mutants and 20 of 20 in control logic at each of the four
+levels, with ``u_core_reset_sync.stage1`` never reset as the survivor,
+which the extra bench catches outside a release (``reset_release.rst``).
+

@@ -1,5 +1,5 @@
 .. ======================================================================
-.. handoff.rst    Hand-off views of the three layouts
+.. handoff.rst    Hand-off views of the four layouts
 .. ======================================================================
 
 ==============
@@ -7,9 +7,10 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of the frozen 120 MHz layout into
-``build/views``, those of the kit-update ECO into ``build/views_eco`` and
-those of the 140 MHz grade into ``build/views_fast`` (Integration Notes,
-section 1), then reads each mode's SDC back.
+``build/views``, those of the kit-update ECO into ``build/views_eco``,
+those of the 140 MHz base into ``build/views_fast`` and those of revision
+A1 into ``build/views_a1`` (Integration Notes, section 1), then reads
+each mode's SDC back.
 
 1 Constraints standing alone
 ============================
@@ -46,11 +47,15 @@ port 'no_such_port' not found``) and on one without the
 2 Read-back figures
 ===================
 
-The read-back figures below are those of ``make handoff`` on the layouts
-of sign-off runs S8, E4 and F5. The hand-off parasitics are extracted from
-the nominal rules (the updated kit's for the ECO and the 140 MHz grade)
-with the capacitance times 1.12 at the slow corner and 0.88 at the fast
-corner, as sign-off takes them.
+The read-back figures of the 120 MHz layouts are those of ``make
+handoff`` on the layouts of sign-off runs S8 and E4, and R3 gave the same
+ones. Those of the 140 MHz base with spares and of revision A1 are those
+of the release run R3, on the layouts whose sign-off figures equal F9's
+and M2's. The hand-off parasitics are extracted from the nominal rules
+(the updated kit's for the ECO and the 140 MHz grade) with the
+capacitance times 1.12 at the slow corner and 0.88 at the fast corner,
+as sign-off takes them. Each corner's timing model is written in a
+session of its own with that corner's libraries alone.
 
 .. table:: Worst slack of the hand-off views against sign-off (ns)
 
@@ -62,23 +67,31 @@ corner, as sign-off takes them.
    Frozen     shift  +26.431        +0.079         +26.386        +0.077
    ECO        func   +0.218         +0.070         +0.318         +0.082
    ECO        shift  +26.719        +0.070         +26.665        +0.082
-   140 MHz    func   +0.612         +0.054         +0.651         +0.042
-   140 MHz    shift  +26.400        +0.054         +26.394        +0.042
+   140 MHz    func   +0.489         +0.110         +0.497         +0.118
+   140 MHz    shift  +26.760        +0.110         +26.720        +0.118
+   A1         func   +0.490         +0.110         +0.499         +0.118
+   A1         shift  +26.760        +0.110         +26.721        +0.118
    ========== ====== ============== ============== ============== ==============
 
 The views' extraction is the flow's, and sign-off's is its own, with via
 resistance, so the two differ by up to 0.1 ns of setup and 12 ps of hold.
-Each hand-off netlist now holds the antenna diodes that the DEF and SPEF
-hold (22 frozen, 24 ECO, 19 at 140 MHz), and the read-back, which fails on
-any netlist or parasitics warning, gave none. On the netlists of release
-1.0, which left the diodes out, it failed with 154 warnings at the slow
-corner of the frozen views.
+Each hand-off netlist holds the antenna diodes that the DEF and SPEF hold
+(22 frozen, 24 ECO, 101 in the 140 MHz base and in A1, whose 78 unused
+spare diodes are counted among them), and the read-back, which fails on
+any netlist or parasitics warning, gave none at any of the four levels.
+On the netlists of release 1.0, which left the diodes out, it failed with
+154 warnings at the slow corner of the frozen views. The 140 MHz rows of
+release 1.1 (F5, without spares) were +0.612 and +0.054 ns in the
+functional mode.
 
 3 Sums of the signed-off layouts
 ================================
 
-The sums below are those of the DEF and GDS on which the sign-off runs
-S8, E4 and F5 were made. ``make signoff`` prints the same six sums at its
+The 120 MHz sums below are those of the DEF and GDS on which the
+sign-off runs S8 and E4 were made, and R3 rebuilt them unchanged. The
+140 MHz base and A1 sums are those of R3, whose figures equal F9's and
+M2's; the sums of F9's and D7's own files were not written down before
+their build folder was lost. ``make signoff`` prints the same eight sums at its
 end (``make sums``, by ``scripts/layout_sums.py``), so that a rebuild can
 be compared with them. A GDS stream holds its time of writing in its
 library and cell headers, so a rebuilt GDS differs in those bytes alone,
@@ -92,8 +105,12 @@ first 100,000 bytes of a frozen GDS).
    7e5d0c07822f567e384c986ca253c31d4f6aefe1deeec9d5944ff6f64a2be827  frozen 6_final.gds (dates left out)
    c4bfab4f3517aa9263dbe18c784d5235b0339c0c504626b920dfb658ffdd8b56  ECO 6_final.def
    743e2fa6840fcd7db5b83a59fdea924072d639f4dd182f442d562063da3c32e7  ECO 6_final.gds (dates left out)
-   244b31cffd2ff8927a9cd94afff3d23fcab0e79f05b5a4df42a03b721ca2aa8c  140 MHz 6_final.def
-   0ff14ff6b111ec9ee0a7b3b88ad2207fd28b991ad09c20e203cebcace6472cb5  140 MHz 6_final.gds (dates left out)
+   f788256539f2dfdcb59216d52e475b706f038db1bac1fb57842d9b60caa3cf86  140 MHz 6_final.def
+   a2670656861f397c87fdee67c5839671015e18e55b0cb003b3a92c0bd4af97bb  140 MHz 6_final.gds (dates left out)
+   5979354f4e95469a3cd6178c1549ef28b203b1f2657ac0149f459af6df681721  A1 6_final.def
+   6fa1c9e81ded8843a951c4c33fa928a58161091d10a5e378e3eb0bae53c87152  A1 6_final.gds (dates left out)
 
 The sums of release 1.0's layouts were 892594b6 (frozen DEF), ca4ccbe3
-(frozen GDS), e96946f0 (ECO DEF) and a1ea5938 (ECO GDS).
+(frozen GDS), e96946f0 (ECO DEF) and a1ea5938 (ECO GDS), and those of
+release 1.1's 140 MHz layout without spares 244b31cf (DEF) and 0ff14ff6
+(GDS).
