@@ -188,6 +188,39 @@ a1-equiv: $(A1_SYNTH_NETLIST)
 		EQUIV_DIR=$(A1_SYNTH_DIR)/equiv RTL_FILES="$(A1_RTL_FILES)"
 
 # ======================================================================
+# Revision B0: the A1 netlist laid out anew on the updated kit
+# ======================================================================
+
+# Trials run as variants of their own (B0_VARIANT), with their settings
+# on the command line over those of the configuration.
+B0_VARIANT      ?= b0
+B0_FLOW_CONFIG  ?= $(ROOT)/flow/config_b0.mk
+B0_FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(B0_VARIANT)
+B0_FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/$(B0_VARIANT)
+
+FLOW_B0 = $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(B0_FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_NICKNAME=$(TOP) FLOW_VARIANT=$(B0_VARIANT) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(A1_SYNTH_NETLIST) FAST_KIT=$(FAST_KIT) \
+	RCX_RULES=$(FAST_KIT)/IHP_rcx_patterns.rules \
+	-o $(B0_FLOW_RESULTS)/1_2_yosys.v -o $(B0_FLOW_RESULTS)/1_2_yosys.sdc
+
+$(B0_FLOW_RESULTS)/1_2_yosys.v: $(A1_SYNTH_NETLIST)
+	mkdir -p $(@D)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(B0_FLOW_RESULTS)/1_synth.odb; }
+	touch $@
+
+$(B0_FLOW_RESULTS)/1_2_yosys.sdc: $(FAST_SYNTH_SDC)
+	mkdir -p $(@D)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(B0_FLOW_RESULTS)/1_synth.odb; }
+	touch $@
+
+# make b0-flow-place, b0-flow-cts, b0-flow-finish ...
+b0-flow-%: $(B0_FLOW_RESULTS)/1_2_yosys.v $(B0_FLOW_RESULTS)/1_2_yosys.sdc $(FAST_KIT_FILES)
+	$(FLOW_B0) $*
+
+# ======================================================================
 # Simulation: Poppy
 # ======================================================================
 
