@@ -127,14 +127,42 @@ proc split_span {entries limit} {
 # and each gate or copy starts at the middle of its loads.
 set gate_span [expr {round($::env(CLOCK_GATE_SPAN) * $dbu)}]
 set copies 0
+
+# A copy costs one more gate clock pin and its feed on every cycle, and
+# saves gated wire only on the cycles that the gate passes. Where the
+# bench workload's duty of each gate is given (CLOCK_GATE_DUTY), a gate
+# below CLOCK_COPY_DUTY is copied only past the wider idle span.
+array set gate_duty {}
+if {[info exists ::env(CLOCK_GATE_DUTY)] && $::env(CLOCK_GATE_DUTY) ne ""} {
+  set duty_file [open $::env(CLOCK_GATE_DUTY)]
+  foreach line [split [read $duty_file] \n] {
+    if {[string match #* $line] || [llength $line] < 2} {
+      continue
+    }
+    set gate_duty([lindex $line 0]) [lindex $line 1]
+  }
+  close $duty_file
+  set idle_span [expr {round($::env(CLOCK_IDLE_GATE_SPAN) * $dbu)}]
+}
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
   set gate [$iterm getInst]
   if {![$iterm isInputSignal] || ![is_clock_gate $gate]} {
     continue
   }
+
+  # A spare region's gate stays whole beside its tap, so that a
+  # metal-only change opens the region at one enable.
+  if {[string match spare_region_* [$gate getName]]} {
+    continue
+  }
   set output [[gate_output $gate] getNet]
   set loads  [lmap load [$output getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-  set groups [split_span [lmap load $loads {list $load {*}[iterm_place $load]}] $gate_span]
+  set span   $gate_span
+  set key    [string map {\\ {}} [$gate getName]]
+  if {[info exists gate_duty($key)] && $gate_duty($key) < $::env(CLOCK_COPY_DUTY)} {
+    set span $idle_span
+  }
+  set groups [split_span [lmap load $loads {list $load {*}[iterm_place $load]}] $span]
   set part 0
   foreach group $groups {
     if {$part == 0} {

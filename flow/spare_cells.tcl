@@ -435,6 +435,7 @@ foreach {kind centre share} $clusters {
       lappend low_pins  [$inst findITerm D]
       lappend high_pins [$inst findITerm RESET_B]
       lappend cells $inst
+      lappend cluster_flops($id) $inst
       dict incr counts $flop_master
       incr flop_count
     }
@@ -474,6 +475,107 @@ foreach {kind centre share} $clusters {
   }
 }
 
+# ======================================================================
+# Spare flop regions
+# ======================================================================
+
+# Where SPARE_REGION_CLUSTERS is set, the spare flops are parked by
+# region: the clusters of each quadrant are cut into runs of about that
+# many along the quadrant's longer side, and each run's flops are clocked
+# through one spare clock gate beside the quadrant's tap, with its enable
+# tied low and its test enable on scan_en. Their clock then stops in the
+# functional mode and runs while the chains shift. A metal-only change
+# that uses a spare flop joins its region's enable to a high tie or a
+# function net, which restarts that region alone.
+set region_count 0
+if {[info exists ::env(SPARE_REGION_CLUSTERS)] && $::env(SPARE_REGION_CLUSTERS) > 0} {
+  set region_size   $::env(SPARE_REGION_CLUSTERS)
+  set region_gate   sg13g2_slgcp_1
+  set core          [$block getCoreArea]
+  set centre_x      [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y      [expr {([$core yMin] + [$core yMax]) / 2}]
+  set quarter_x     [expr {[$core dx] / 4}]
+  set quarter_y     [expr {[$core dy] / 4}]
+
+  # Clusters with flops, by quadrant of their centre
+  set index 0
+  foreach {kind centre share} $clusters {
+    set id [format c%02d $index]
+    incr index
+    if {![info exists cluster_flops($id)]} {
+      continue
+    }
+    lassign $centre cx cy
+    set east  [expr {$cx >= $centre_x}]
+    set north [expr {$cy >= $centre_y}]
+    lappend quadrant_clusters($east,$north) [list $id $cx $cy]
+  }
+
+  foreach quadrant [lsort [array names quadrant_clusters]] {
+    lassign [split $quadrant ,] east north
+    set region_members $quadrant_clusters($quadrant)
+    set xs [lmap entry $region_members {lindex $entry 1}]
+    set ys [lmap entry $region_members {lindex $entry 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set region_members [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $region_members]
+    set parts [expr {max(1, round(double([llength $region_members]) / $region_size))}]
+    set tap_x [expr {$centre_x + ($east ? 1 : -1) * $quarter_x}]
+    set tap_y [expr {$centre_y + ($north ? 1 : -1) * $quarter_y}]
+
+    for {set part 0} {$part < $parts} {incr part} {
+      set first [expr {$part * [llength $region_members] / $parts}]
+      set last  [expr {($part + 1) * [llength $region_members] / $parts - 1}]
+      set name  spare_region_$region_count
+      incr region_count
+
+      set gate [spare_inst $region_gate ${name}_gate]
+      set tie  [spare_inst $tie_low ${name}_tie]
+      set enable [odb::dbNet_create $block ${name}_enable]
+      [$tie findITerm L_LO] connect $enable
+      [$gate findITerm GATE] connect $enable
+      [$gate findITerm SCE] connect $scan_enable
+      [$gate findITerm CLK] connect $clock_net
+      set gated [odb::dbNet_create $block ${name}_clock]
+      $gated setSigType CLOCK
+      [$gate findITerm GCLK] connect $gated
+      set flops 0
+      foreach entry [lrange $region_members $first $last] {
+        foreach flop $cluster_flops([lindex $entry 0]) {
+          [$flop findITerm CLK] disconnect
+          [$flop findITerm CLK] connect $gated
+          incr flops
+        }
+      }
+      $enable setDoNotTouch 1
+      $tie setDoNotTouch 1
+      dict incr counts $region_gate
+      dict incr counts $tie_low
+
+      # Beside the tap, moving out along x where the rows are taken
+      set places {}
+      foreach shift {0 -30 30 -60 60 -90 90 -120 120 -150 150} {
+        set places [cluster_places [list $gate $tie] [expr {$tap_x + round($shift * $dbu)}] $tap_y]
+        if {[llength $places] > 0} {
+          break
+        }
+      }
+      if {[llength $places] == 0} {
+        utl::error FLW 932 "Spare region $name: no room near its tap"
+      }
+      foreach {inst x y orient} $places {
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend taken($y) [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+      }
+      puts [format "Spare region %s: %d clusters, %d flops, gate at %.0f %.0f um" $name \
+        [expr {$last - $first + 1}] $flops [expr {double([lindex $places 1]) / $dbu}] \
+        [expr {double([lindex $places 2]) / $dbu}]]
+    }
+  }
+}
+
 # Supplies by the grid's rules
 global_connect
 
@@ -482,4 +584,4 @@ foreach {master count} $counts {
   puts [format "Spare cells: %-18s %4d" $master $count]
   incr total $count
 }
-puts "Spare cells: $total in $cluster clusters, $flop_count flops, $tie_loads_total tied pins"
+puts "Spare cells: $total in $cluster clusters, $flop_count flops, $tie_loads_total tied pins, $region_count flop regions"
