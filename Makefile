@@ -11,6 +11,7 @@ include flow/views.mk
 include eco/eco.mk
 include eco/a1.mk
 include eco/a1_eco.mk
+include eco/b0_region.mk
 include scripts/scan_shift/scan_shift.mk
 include scripts/xprop/xprop.mk
 
@@ -30,7 +31,8 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
 .PHONY: all ci model-test bench place placed-netlist equiv-placed early early-eco layout-picture fast-layout-picture \
         floorplan-check fast-place fast-floorplan-check early-fast signoff signoff-run signoff-eco-run \
         signoff-fast-run insertion own-checks-run own-checks fast-own-checks kit-check handoff sums clean \
-        a1-model-test a1-bench early-a1 spare-check signoff-a1-run a1-own-checks a1-layout-picture spare-picture
+        a1-model-test a1-bench early-a1 spare-check signoff-a1-run a1-own-checks a1-layout-picture spare-picture \
+        b0-place b0-floorplan-check early-b0 signoff-b0-run b0-own-checks b0-layout-picture
 
 all: place
 
@@ -108,12 +110,25 @@ a1-bench: a1-sources
 early-a1: a1-synth
 	$(SIGNOFF) run signoff/dcu_fast_a1.toml -j $(SIGNOFF_JOBS) --early $(A1_SYNTH_NETLIST) --out $(BUILD)/signoff/a1_early
 
+# Revision B0: the A1 netlist placed anew with its spare flop regions,
+# and its constraints on that placement
+B0_PLACED_DEF := $(B0_FLOW_RESULTS)/3_3_place_gp.def
+
+b0-place: b0-flow-3_3_place_gp
+
+b0-floorplan-check: b0-place
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(B0_PLACED_DEF) FLOORPLAN_CONFIG=$(B0_FLOW_CONFIG) \
+		FLOORPLAN_LOG=$(BUILD)/check_floorplan_b0.log
+
+early-b0: b0-place
+	$(SIGNOFF) run signoff/dcu_fast_b0.toml -j $(SIGNOFF_JOBS) --early $(B0_PLACED_DEF) --out $(BUILD)/signoff/b0_early
+
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
 ci: model-test bench rate-sections place equiv-placed early early-eco floorplan-check early-fast fast-floorplan-check \
-    a1-model-test a1-bench early-a1
+    a1-model-test a1-bench early-a1 b0-floorplan-check early-b0
 
 # ======================================================================
 # Sign-off
@@ -156,7 +171,10 @@ own-checks-run:
 		FLOORPLAN_LOG=$(OWN_CHECKS)/check_floorplan.log
 	$(MAKE) insertion
 	$(MAKE) scan-shift LAYOUT_DB=$(OWN_RESULTS)/6_final.odb CHECKS_DIR=$(OWN_CHECKS)
-	$(MAKE) xprop LAYOUT_DB=$(OWN_RESULTS)/6_final.odb CHECKS_DIR=$(OWN_CHECKS)
+	$(MAKE) xprop LAYOUT_DB=$(OWN_RESULTS)/6_final.odb CHECKS_DIR=$(OWN_CHECKS) XPROP_PARKED=$(OWN_PARKED)
+
+# Levels whose spare flops are parked behind stopped gates set this.
+OWN_PARKED ?= 0
 
 own-checks: flow-finish
 	mkdir -p $(OWN_CHECKS)
@@ -202,24 +220,45 @@ a1-own-checks:
 signoff-a1-run:
 	$(SIGNOFF) run signoff/dcu_fast_a1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Revision B0 takes every check of the 140 MHz base, with its spare flops
+# parked by region.
+B0_CHECKS := $(BUILD)/checks/b0
+B0_OWN     = OWN_RESULTS=$(B0_FLOW_RESULTS) OWN_CONFIG=$(B0_FLOW_CONFIG) \
+             OWN_SDC=$(ROOT)/constraints/dcu_fast_func.sdc OWN_CHECKS=$(B0_CHECKS) \
+             OWN_SIGNOFF=$(BUILD)/signoff/dcu_fast_b0 OWN_PARKED=1
+
+b0-own-checks: b0-flow-finish
+	mkdir -p $(B0_CHECKS)
+	$(MAKE) own-checks-run $(B0_OWN)
+	$(MAKE) kit-check KIT_CHECK_CONFIG=signoff/dcu_fast_b0.toml KIT_CHECK_LEVEL=dcu_fast_b0 \
+		KIT_CHECK_DEF=$(B0_FLOW_RESULTS)/6_final.def KIT_CHECK_LOGS=$(B0_FLOW_LOGS)
+	$(MAKE) spare-check SPARE_DEF=$(B0_FLOW_RESULTS)/6_final.def SPARE_REGIONS=1 \
+		SPARE_LOG=$(B0_CHECKS)/check_spares.log
+
+signoff-b0-run:
+	$(SIGNOFF) run signoff/dcu_fast_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 KIT_CHECK_CONFIG ?= signoff/dcu_fast.toml
 KIT_CHECK_LEVEL  ?= dcu_fast
 KIT_CHECK_DEF    ?= $(FAST_FLOW_RESULTS)/6_final.def
+KIT_CHECK_LOGS   ?= $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/fast
 
 kit-check:
 	cd $(ROOT) && python3 scripts/check_kit_update.py --config $(KIT_CHECK_CONFIG) \
 		--report $(BUILD)/signoff/$(KIT_CHECK_LEVEL)/report.json --def $(KIT_CHECK_DEF) \
-		--kit $(FAST_KIT) --flow-logs $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/fast
+		--kit $(FAST_KIT) --flow-logs $(KIT_CHECK_LOGS)
 
 # Spare clusters of a layout: counts by type, ties, flops, and the reach
 # from every logic cell. The base uses none of them.
-SPARE_DEF  ?= $(FAST_FLOW_RESULTS)/6_final.def
-SPARE_USED ?= 0
-SPARE_LOG  ?= $(FAST_CHECKS)/check_spares.log
+SPARE_DEF     ?= $(FAST_FLOW_RESULTS)/6_final.def
+SPARE_USED    ?= 0
+SPARE_REGIONS ?= 0
+SPARE_LOG     ?= $(FAST_CHECKS)/check_spares.log
 
 spare-check:
 	mkdir -p $(dir $(SPARE_LOG))
-	CHECK_DEF=$(SPARE_DEF) CHECK_SPARES_USED=$(SPARE_USED) $(LAYOUT_TOOL) -exit -no_splash -no_init \
+	CHECK_DEF=$(SPARE_DEF) CHECK_SPARES_USED=$(SPARE_USED) CHECK_SPARE_REGIONS=$(SPARE_REGIONS) \
+		$(LAYOUT_TOOL) -exit -no_splash -no_init \
 		scripts/check_spares.tcl > $(SPARE_LOG) 2>&1; \
 		status=$$?; grep -v '^\[INFO\|^read \|^generated-by' $(SPARE_LOG); exit $$status
 
@@ -245,6 +284,9 @@ signoff: flow-finish
 	$(MAKE) a1-eco
 	$(MAKE) signoff-a1-run
 	$(MAKE) a1-own-checks
+	$(MAKE) b0-flow-finish
+	$(MAKE) signoff-b0-run
+	$(MAKE) b0-own-checks
 	$(MAKE) handoff
 	$(MAKE) sums
 
@@ -254,10 +296,11 @@ LAYOUT_SUMS := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds \
                $(BUILD)/eco/results/6_final.def $(BUILD)/eco/results/6_final.gds \
                $(FAST_FLOW_RESULTS)/6_final.def $(FAST_FLOW_RESULTS)/6_final.gds \
                $(A1_RESULTS)/6_final.def $(A1_RESULTS)/6_final.gds
+B0_SUMS     := $(B0_FLOW_RESULTS)/6_final.def $(B0_FLOW_RESULTS)/6_final.gds
 
 # The GDS holds its time of writing, so its sum leaves the dates out.
 sums:
-	@cd $(ROOT) && python3 scripts/layout_sums.py $(patsubst $(ROOT)/%,%,$(LAYOUT_SUMS))
+	@cd $(ROOT) && python3 scripts/layout_sums.py $(patsubst $(ROOT)/%,%,$(LAYOUT_SUMS) $(B0_SUMS))
 
 # Pictures of the routed layouts for the README, drawn by OpenROAD and
 # cut to 64 colours to stay small
@@ -280,6 +323,9 @@ fast-layout-picture: $(FAST_FLOW_RESULTS)/6_final.def
 
 a1-layout-picture: $(A1_RESULTS)/6_final.def
 	$(call layout_picture,$<,$(ROOT)/runs/layout_a1.png)
+
+b0-layout-picture: $(B0_FLOW_RESULTS)/6_final.def
+	$(call layout_picture,$<,$(ROOT)/runs/layout_b0.png)
 
 # Spare clusters (red) and the lag unit (blue) of the 140 MHz base
 PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -16,6 +16,9 @@ A1_ECO_WORK    := $(A1_DIR)/work
 A1_ECO_RESULTS := $(A1_DIR)/results
 A1_ECO_LOGS    := $(A1_DIR)/logs
 
+# First line of the stage's summary
+A1_ECO_TITLE ?= Revision A1
+
 # Optional hold detours: lines of a changed net and its least wire (um)
 A1_ECO_MIN_WIRE ?=
 
@@ -106,7 +109,7 @@ a1-eco: $(FAST_KIT_FILES)
 	$(A1_ECO_PYTHON) $(A1_ECO_SOURCE)/a1_masks.py $(A1_ECO_BASE)/6_final.gds $(A1_ECO_RESULTS)/6_final.gds \
 		--lyp $(A1_ECO_PLATFORM)/sg13g2.lyp --allowed $(A1_ECO_MASKS) --threads $(THREADS) \
 		--report $(A1_ECO_WORK)/masks.txt > $(A1_ECO_LOGS)/masks.log 2>&1 || { tail -20 $(A1_ECO_LOGS)/masks.log; exit 1; }
-	{ echo "Revision A1 on $(A1_ECO_START)"; echo; \
+	{ echo "$(A1_ECO_TITLE) on $(A1_ECO_START)"; echo; \
 	  echo "Spares"; cat $(A1_ECO_WORK)/patch_summary.txt; echo; \
 	  echo "Routing"; cat $(A1_ECO_WORK)/route_summary.txt; echo; \
 	  echo "Base"; cat $(A1_ECO_WORK)/base_summary.txt; echo; \

@@ -49,6 +49,13 @@ VIEWS_RULES_a1       ?= $(FAST_KIT)/IHP_rcx_patterns.rules
 VIEWS_SDC_a1_func    ?= $(FAST_SYNTH_SDC)
 VIEWS_SDC_a1_shift   ?= $(ROOT)/constraints/dcu_shift.sdc
 
+VIEWS_SOURCE_b0      ?= $(B0_FLOW_RESULTS)
+VIEWS_DIR_b0         ?= $(BUILD)/views_b0
+VIEWS_RC_b0          ?= $(FAST_KIT)/setRC.tcl
+VIEWS_RULES_b0       ?= $(FAST_KIT)/IHP_rcx_patterns.rules
+VIEWS_SDC_b0_func    ?= $(FAST_SYNTH_SDC)
+VIEWS_SDC_b0_shift   ?= $(ROOT)/constraints/dcu_shift.sdc
+
 VIEWS_SOURCE    ?= $(VIEWS_SOURCE_$(VIEWS_LEVEL))
 VIEWS_DIR       ?= $(VIEWS_DIR_$(VIEWS_LEVEL))
 VIEWS_RC        ?= $(VIEWS_RC_$(VIEWS_LEVEL))
@@ -201,7 +208,7 @@ views-check: views
 		$(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/check_$(mode)_slow.log $(VIEWS_WORK)/check_$(mode)_fast.log)
 
 # ======================================================================
-# Views of the kit-update ECO, the 140 MHz grade and revision A1
+# Views of the kit-update ECO, the 140 MHz grade and revisions A1 and B0
 # ======================================================================
 
 # Each level's settings go to its own make, so that none of another
@@ -210,7 +217,8 @@ views_args = VIEWS_LEVEL=$(1) \
              $(foreach item,SOURCE DIR RC RULES,VIEWS_$(item)=$(VIEWS_$(item)_$(1))) \
              $(foreach mode,$(VIEWS_MODES),VIEWS_SDC_$(mode)=$(VIEWS_SDC_$(1)_$(mode)))
 
-.PHONY: eco-views eco-views-check fast-views fast-views-check a1-views a1-views-check handoff-check
+.PHONY: eco-views eco-views-check fast-views fast-views-check a1-views a1-views-check b0-views b0-views-check \
+        handoff-check
 eco-views:
 	$(MAKE) views $(call views_args,eco)
 
@@ -229,4 +237,10 @@ a1-views:
 a1-views-check:
 	$(MAKE) views-check $(call views_args,a1)
 
-handoff-check: views-check eco-views-check fast-views-check a1-views-check
+b0-views:
+	$(MAKE) views $(call views_args,b0)
+
+b0-views-check:
+	$(MAKE) views-check $(call views_args,b0)
+
+handoff-check: views-check eco-views-check fast-views-check a1-views-check b0-views-check

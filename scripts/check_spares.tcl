@@ -10,6 +10,7 @@ set def_file [setting CHECK_DEF $root/build/flow/results/ihp-sg13g2/echinus_dcu/
 set reach_um [setting CHECK_SPARE_REACH 150]
 set channel_reach_um [setting CHECK_CHANNEL_REACH 500]
 set used_max [setting CHECK_SPARES_USED 0]
+set regions  [setting CHECK_SPARE_REGIONS 0]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -90,6 +91,7 @@ check [expr {[llength $banned_spares] == 0}] "no spare is a cell that the kit up
 set used {}
 set tie_over {}
 set flop_faults {}
+set region_flops {}
 foreach inst $spares {
   set master [$inst getMaster]
   set name   [$inst getName]
@@ -104,9 +106,10 @@ foreach inst $spares {
     continue
   }
   if {[$master findMTerm CLK] ne "NULL"} {
-    # Clock back to the port through buffers alone
+    # Clock back to the port through buffers, and through a spare
+    # region's gate where the flops are parked by region
     set net [[$inst findITerm CLK] getNet]
-    set gated 0
+    set gates {}
     for {set depth 0} {$depth < 32 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr depth} {
       set source [driver $net]
       if {$source eq "NULL"} {
@@ -114,14 +117,19 @@ foreach inst $spares {
       }
       set cell [$source getInst]
       if {[[$cell getMaster] findMTerm GCLK] ne "NULL"} {
-        set gated 1
-        break
+        lappend gates $cell
+        set net [[$cell findITerm CLK] getNet]
+        continue
       }
       set net [[$cell findITerm A] getNet]
     }
     set root [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0 ? [[lindex [$net getBTerms] 0] getName] : ""}]
-    if {$gated || $root ne "core_clk"} {
-      lappend flop_faults "$name clock ($root)"
+    set region_gates [lmap cell $gates {expr {[string match spare_region_*_gate [$cell getName]] ? $cell : [continue]}}]
+    if {$root ne "core_clk" || [llength $gates] != [llength $region_gates] || [llength $gates] != ($regions ? 1 : 0)} {
+      lappend flop_faults "$name clock ($root, [llength $gates] gates, [llength $region_gates] of a region)"
+    } elseif {$regions} {
+      set gate [lindex $region_gates 0]
+      dict lappend region_flops [$gate getName] $name
     }
     set reset [[$inst findITerm RESET_B] getNet]
     if {$reset eq "NULL" || [driver $reset] eq "NULL" || [[[[driver $reset] getInst] getMaster] getName] ne "sg13g2_tiehi"} {
@@ -156,8 +164,43 @@ foreach inst $spares {
   }
 }
 check [expr {[llength $tie_over] == 0}] "every spare tie drives 8 inputs at most ([lrange $tie_over 0 4])"
-check [expr {[llength $flop_faults] == 0}] \
-  "every spare flop is on the ungated core clock, with its reset tied high and its scan pins joined ([lrange $flop_faults 0 4])"
+if {!$regions} {
+  check [expr {[llength $flop_faults] == 0}] \
+    "every spare flop is on the ungated core clock, with its reset tied high and its scan pins joined ([lrange $flop_faults 0 4])"
+} else {
+  check [expr {[llength $flop_faults] == 0}] \
+    "every spare flop is clocked through one spare region gate on the core clock, with its reset tied high and its scan pins joined ([lrange $flop_faults 0 4])"
+
+  # Each region's gate: enable on a tie (off, or on once a change opens
+  # the region), test enable on scan_en through its buffers
+  set region_faults {}
+  set region_open {}
+  foreach gate_name [lsort [dict keys $region_flops]] {
+    set gate [$block findInst $gate_name]
+    set enable [[$gate findITerm GATE] getNet]
+    set enable_cell [expr {$enable eq "NULL" || [driver $enable] eq "NULL" ? "" : [[[[driver $enable] getInst] getMaster] getName]}]
+    if {$enable_cell eq "sg13g2_tiehi" || $enable_cell ni $ties} {
+      lappend region_open $gate_name
+    }
+    set net [[$gate findITerm SCE] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL" && [llength [$net getBTerms]] == 0} {incr depth} {
+      set source [driver $net]
+      if {$source eq "NULL"} {
+        break
+      }
+      set net [[[$source getInst] findITerm A] getNet]
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_en"} {
+      lappend region_faults "$gate_name test enable"
+    }
+    puts [format "  %-26s %3d flops, enable on %s" $gate_name [llength [dict get $region_flops $gate_name]] \
+      [expr {$enable_cell eq "" ? "nothing" : $enable_cell}]]
+  }
+  check [expr {[dict size $region_flops] > 0 && [llength $region_faults] == 0}] \
+    "spare flop regions: [dict size $region_flops], each gate's test enable on scan_en ([lrange $region_faults 0 4])"
+  check [expr {[llength $region_open] <= $used_max}] \
+    "spare regions opened: [llength $region_open] (at most $used_max) $region_open"
+}
 set used [lsort -unique $used]
 check [expr {[llength $used] <= $used_max}] "spares in use: [llength $used] (at most $used_max) [lrange $used 0 19]"
 

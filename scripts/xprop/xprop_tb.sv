@@ -36,6 +36,18 @@ module xprop_tb;
     end
 
     // ==================================================================
+    // Parked spare flops
+    // ==================================================================
+
+    // The list of a layout whose spare flops sit behind stopped gates
+`ifdef XPROP_PARKED
+`include "xprop_parked.svh"
+`else
+    localparam int PARKED = 0;
+    wire [0:0] parked = 1'b0;
+`endif
+
+    // ==================================================================
     // Design, inputs idle
     // ==================================================================
 
@@ -190,6 +202,18 @@ module xprop_tb;
         // A start from known values would prove nothing
         if (samples == 0 || unknown_at_start == 0)
             failures++;
+
+        // Parked spare flops keep the unknown value of the start, since
+        // their clock never runs in the functional mode.
+        if (PARKED > 0) begin
+            automatic int parked_unknown = 0;
+            for (int index = 0; index < PARKED; index++)
+                if ($isunknown(parked[index]))
+                    parked_unknown++;
+            $display("Parked spare flops: %0d of %0d unknown", parked_unknown, PARKED);
+            if (parked_unknown != PARKED)
+                failures++;
+        end
         if (failures == 0) begin
             $display("XPROP PASS");
         end else begin
