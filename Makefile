@@ -224,7 +224,7 @@ signoff-a1-run:
 # parked by region.
 B0_CHECKS := $(BUILD)/checks/b0
 B0_OWN     = OWN_RESULTS=$(B0_FLOW_RESULTS) OWN_CONFIG=$(B0_FLOW_CONFIG) \
-             OWN_SDC=$(ROOT)/constraints/dcu_fast_func.sdc OWN_CHECKS=$(B0_CHECKS) \
+             OWN_SDC=$(ROOT)/constraints/dcu_fast_b0_func.sdc OWN_CHECKS=$(B0_CHECKS) \
              OWN_SIGNOFF=$(BUILD)/signoff/dcu_fast_b0 OWN_PARKED=1
 
 b0-own-checks: b0-flow-finish

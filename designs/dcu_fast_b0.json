@@ -79,7 +79,7 @@
   "flow": {
     "config": "flow/config_b0.mk",
     "sdc": [
-      "constraints/dcu_fast_func.sdc"
+      "constraints/dcu_fast_b0_func.sdc"
     ]
   },
   "goal": {

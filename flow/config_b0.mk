@@ -4,6 +4,11 @@
 
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config_fast.mk
 
+# The grade's constraints, and from global placement on the spare flop
+# regions' gates held open for timing (dcu_spare_regions.sdc)
+export SDC_FILE        = $(PROJECT_DIR)/constraints/dcu_fast_b0_func.sdc
+export DESIGN_SDC_FILE = $(SDC_FILE)
+
 # ----------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------

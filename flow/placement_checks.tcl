@@ -92,19 +92,7 @@ foreach miss $::sdc_misses {
 # ----------------------------------------------------------------------
 
 # An endpoint without a finite setup slack is unconstrained, unless its
-# value is a constant (tied macro inputs), or its own clock or that of
-# the register driving it is held by a clock gate whose enables are off
-# in the functional mode (parked spare flops, timed in the shift mode).
-proc clock_stopped {inst} {
-  foreach name {CLK GCLK} {
-    set clock_pin [get_pins -quiet [get_full_name $inst]/$name]
-    if {[llength $clock_pin] == 1 && [sta::pin_sim_logic_value $clock_pin] in {0 1}} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# value is a constant (tied macro inputs).
 set unconstrained {}
 foreach pin [sta::endpoints] {
   set is_port [get_property $pin is_port]
@@ -113,15 +101,6 @@ foreach pin [sta::endpoints] {
   }
   if {[sta::pin_sim_logic_value $pin] in {0 1}} {
     continue
-  }
-  if {!$is_port} {
-    if {[clock_stopped [get_cells -of_objects $pin]]} {
-      continue
-    }
-    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter direction==output]
-    if {[llength $drivers] == 1 && [clock_stopped [get_cells -of_objects $drivers]]} {
-      continue
-    }
   }
   set slack [get_property $pin slack_max]
   if {$slack eq "" || [string is double -strict $slack] && abs($slack) < 1e20} {

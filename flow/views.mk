@@ -53,8 +53,19 @@ VIEWS_SOURCE_b0      ?= $(B0_FLOW_RESULTS)
 VIEWS_DIR_b0         ?= $(BUILD)/views_b0
 VIEWS_RC_b0          ?= $(FAST_KIT)/setRC.tcl
 VIEWS_RULES_b0       ?= $(FAST_KIT)/IHP_rcx_patterns.rules
-VIEWS_SDC_b0_func    ?= $(FAST_SYNTH_SDC)
-VIEWS_SDC_b0_shift   ?= $(ROOT)/constraints/dcu_shift.sdc
+VIEWS_SDC_b0_func    ?= $(BUILD)/views_b0_sdc/dcu_b0_func.sdc
+VIEWS_SDC_b0_shift   ?= $(BUILD)/views_b0_sdc/dcu_b0_shift.sdc
+
+# Revision B0's modes hold its spare flop regions' gates open for
+# timing, so its views read the regions' constraints joined ahead of
+# each mode's, as sign-off reads them.
+$(BUILD)/views_b0_sdc/dcu_b0_func.sdc: $(ROOT)/constraints/dcu_spare_regions.sdc $(FAST_SYNTH_SDC)
+	mkdir -p $(@D)
+	cat $^ > $@
+
+$(BUILD)/views_b0_sdc/dcu_b0_shift.sdc: $(ROOT)/constraints/dcu_spare_regions.sdc $(ROOT)/constraints/dcu_shift.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
 
 VIEWS_SOURCE    ?= $(VIEWS_SOURCE_$(VIEWS_LEVEL))
 VIEWS_DIR       ?= $(VIEWS_DIR_$(VIEWS_LEVEL))

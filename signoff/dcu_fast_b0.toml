@@ -54,11 +54,11 @@ reason = "all-layer revision B0 of the 140 MHz grade for the slot of the 120 MHz
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/dcu_fast_func.sdc"]
+sdc  = ["constraints/dcu_spare_regions.sdc", "constraints/dcu_fast_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/dcu_shift.sdc"]
+sdc  = ["constraints/dcu_spare_regions.sdc", "constraints/dcu_shift.sdc"]
 
 # ----------------------------------------------------------------------
 # Macros
