@@ -105,6 +105,29 @@ proc is_flop {inst} {
 }
 
 # Buffers and inverters: single-input cells
+# Whether a net reaches a bank pin through at most depth repeaters
+proc reaches_bank {net bank_nets depth} {
+  if {[dict exists $bank_nets $net]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![is_repeater $inst]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+          [reaches_bank [$output getNet] $bank_nets [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc is_repeater {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [is_flop $inst]} {
@@ -360,13 +383,10 @@ if {[array size macro] == 8} {
         incr outside [expr {!$inside}]
       }
 
-      # A flop that drives a bank pin through one buffer or inverter
-      if {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          if {[dict exists $on_bank [$load getInst]] && [is_repeater [$load getInst]]} {
-            set serves 1
-          }
-        }
+      # A flop that drives a bank pin through buffers or inverters, of
+      # which timing-driven placement may put a chain of two or three
+      if {[$iterm isOutputSignal] && [reaches_bank $net $bank_nets 3]} {
+        set serves 1
       }
     }
     set overlaps [expr {[$c xMin] < $channel_x2 && [$c xMax] > $channel_x1 &&
