@@ -14,7 +14,8 @@ show is listed below with the fix taken and the test or run that covers
 it. The second table holds the cases of a later reading of the plan and
 the requirements, the third those of readings of the repository as a
 hand-off, the fourth those of the plan for the 140 MHz grade and of
-its changes, and the fifth those of the spare cells and revision A1.
+its changes, the fifth those of the spare cells and revision A1, and the
+sixth those of the power recovery of revision B0.
 
 1 First review
 ==============
@@ -524,3 +525,80 @@ R-1 to R-6 below.
        cells at 500 um.
      - ``make spare-check``, seen to fail with the bounds at 140 and
        400 um
+
+6 Review of revision B0
+=======================
+
+The plan for revision B0, which recovers power in the 140 MHz grade's
+implementation, was read against the requirements and the rest of the
+plan, working the spare flop ECO path, the insertion margin and the
+power budget by hand. Its class table was checked against the instance
+power of a sign-off run of the 120 MHz layout, split by tree activity.
+The findings DR-28 to DR-31 are listed below. The levers of the plan
+reached the goal without an extension, so the plan was not changed
+after this review and needed no further one.
+
+.. list-table:: Revision B0 plan review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - The 1.4 mW of the 78 spare flops lies in the ungated tree that
+       reaches 62 clusters (about 22.6 uW a cluster). A tied-off gate in
+       each cluster leaves that tree running into 62 gate clock pins
+       and saves about nothing. One gate ahead of every spare saves it
+       all, but the first change that uses one spare flop restarts all
+       of them. Hanging spares on nearby gated leaves can break the
+       fanout limit, put a core chain flop on ``hclk`` and needs a
+       clock pin moved under a frozen tree.
+     - Serious
+     - One spare clock gate per region of about eight clusters, on
+       ``core_clk`` beside its quadrant's tap, enable tied low and test
+       enable on ``scan_en``. A change opens one region. The four-state
+       reset check shows that the parked flops' unknown values reach no
+       output.
+     - The scan shift through all eight chains, the four-state reset
+       check with every parked flop still unknown, the spare check of
+       the regions, the class table of B0 (``runs/power.rst``) and the
+       dry run that opens one region on the routed B0 layout
+   * - DR-29
+     - Leaf downsizing first, with the tree taken as one class, cannot
+       save 3.5 mW: hold has about 0.04 ns to give, the pad stages at
+       most 0.335 ns of SRAM lead, the spares at most 1.4 mW, and 1,720
+       of the 1,893 gated tree cells of S8 toggle on fewer than one
+       cycle in ten (1.5 mW in all).
+     - Serious
+     - The every-cycle tree comes first: fewer and smaller cells between
+       the taps and the gates, and fewer gate copies, judged from each
+       gate's duty in the workload. F9 is split by class before any
+       trial and each lever gets a figure.
+     - The class tables of F9 and of every B0 trial that reached
+       sign-off, and the power goal of ``dcu_fast_b0``
+   * - DR-30
+     - A small leaf cell adds several times a buf_8's delay per unit of
+       routed wire, so a screen calibrated on large-leaf trees passes
+       small-leaf trees that break the insertion cap or hold after
+       routing.
+     - Moderate
+     - The first small-cell trial (B1) was routed and timed at sign-off
+       before the screen was trusted. Its insertion of 2.717 ns broke
+       the cap, and the later trials were judged on their routed
+       insertion, SRAM lead and hold. The smallest tree cell is buf_4.
+     - Runs B1 to B7 (``runs/power.rst``), and the own insertion and
+       SRAM lead checks of ``dcu_fast_b0``
+   * - DR-31
+     - B0's slot left out the TopMetal1 straps, which the chip's grid
+       lands on. Section 6 gave the planned die, not the routed slot,
+       and section 8 read as if 2,900 instances must stay put.
+     - Minor
+     - The frozen table of ``dcu_fast_b0`` holds TopMetal1 against the
+       routed 120 MHz DEF with ports, pins, pin order and outline. The
+       Design Specification gives both outlines (section 5) and the
+       count that may move (section 7).
+     - The frozen group of ``dcu_fast_b0``
+

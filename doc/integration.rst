@@ -19,7 +19,8 @@ program it.
 The views below are written by ``make handoff`` from the routed
 databases, into ``build/views/`` for the frozen 120 MHz design,
 ``build/views_eco/`` for its kit-update ECO, ``build/views_fast/`` for
-the 140 MHz base and ``build/views_a1/`` for its revision A1. The timing
+the 140 MHz base, ``build/views_a1/`` for its revision A1 and
+``build/views_b0/`` for revision B0. The timing
 models, parasitics and constraints of the ECO and of the 140 MHz levels
 are written with the updated placement RC and extraction rules.
 ``echinus_dcu.sha256`` in each folder holds the sums of all views, and
@@ -193,3 +194,55 @@ is 23.5 mW, as for the base.
 
 The 120 MHz levels hold no spare cell, so any change to that grade still
 needs every mask.
+
+8 Revision B0 of the 140 MHz grade
+==================================
+
+Revision B0 is an all-layer revision of the 140 MHz grade with the
+function of revision A1 and about 27% less power: 17.2 mW on the bench
+workload at the typical corner, against 23.5 mW for the base and A1
+(``runs/power.rst``). It has the same ports, pins, pin shapes, outline
+and TopMetal1 straps as the other grades, so it fits the same slot, and
+the same constraints by mode. Every mask differs from the base's. Its
+cells are placed anew and its clock tree is built anew, so the chip
+must take its clock arrivals from the table below (``make insertion`` on
+the B0 layout with its sign-off parasitics) rather than from those of
+the base.
+
+.. table:: Clock insertion delay of B0 (ns)
+
+   ========== ======= ======== ======= ======= ==================
+   Clock      Corner  Minimum  Mean    Maximum Register mean
+   ========== ======= ======== ======= ======= ==================
+   core_clk   slow    0.537    2.137   2.553   2.169
+   core_clk   fast    0.232    0.912   1.105   0.925
+   hclk       slow    0.590    1.234   1.434   1.253
+   hclk       fast    0.225    0.501   0.590   0.509
+   ========== ======= ======== ======= ======= ==================
+
+The figures include the parked spare flops below, timed as if their
+regions were open.
+
+Spare flops are parked by region. Each of the eight regions' flops (7
+to 12 flops from 7 to 10 clusters) is clocked through one spare clock
+gate, ``spare_region_N_gate``, beside its quadrant's clock tap, with its
+enable (GATE) tied low by ``spare_region_N_tie`` and its test enable on
+``scan_en``. In functional operation a parked flop's clock never runs,
+so it holds an unknown value, which reaches only the scan input of the
+next flop in its chain. In the shift mode the flops shift in their
+chains as in the base, with 880 or 881 flops in each core chain. In a
+capture cycle (``scan_en`` at 0) a parked flop keeps the value shifted
+into it, so test patterns must treat it as a cell that does not
+capture.
+
+A metal-only change that uses a spare flop opens its region by joining
+the region gate's GATE pin to a high source, such as a spare inverter
+whose input stays on its low tie, or to a function net, and by
+connecting the flop's data input. Only that region's clock then runs.
+The timing views already time every parked flop as if its region were
+open (``constraints/dcu_spare_regions.sdc``), so opening a region moves
+no clock arrival. ``make b0-region-eco`` does this for region 5 as a dry
+run on the routed B0 layout: one spare inverter 31 um from the gate,
+two nets changed, 30.5 um of new wire, and only Metal2, Metal3, Via1 and
+Via2 changed (``runs/power.rst``, section 7).
+

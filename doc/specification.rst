@@ -290,7 +290,10 @@ area and starts at 54%. The synthesized cells take 700,861 um2 and the
 macros 921,480 um2, so the core is 2051.04 x 1466.64 um (3.01 mm2, whole
 sites and rows) and the die, with a margin of 12 um beside the core and
 15.12 um above and below it, 2075.04 x 1496.88 um (3,106,086 um2). The
-macros follow the data flow: the input queue
+outline planned at the RTL freeze, 2086.08 x 1504.44 um, stays in the
+sign-off limits as a ceiling on the die area (3,138,400 um2), and the
+routed die above is the slot that every later grade and revision keeps.
+The macros follow the data flow: the input queue
 pair along the north edge at its west end in R0, the output queue pair along
 the south edge at its east end in MX, and the four residual banks as a 2 x 2
 cluster at the core's centre, the upper pair in R0 and the lower pair in MX,
@@ -323,7 +326,8 @@ capacitance per unit length of Metal2 to Metal5 by 10%. The frozen design
 is built on the kit as installed and holds all five cells. The update is
 an ECO on the frozen routed database that replaces every banned instance
 and repairs timing under the new RC, keeping at least 95% of the
-instances where they were.
+instances where they were, so at most 2,965 of the frozen layout's
+59,309 instances may move.
 
 The frozen layout is built to take the update in place. Each
 sg13g2_buf_1 and sg13g2_inv_1 keeps a free site on its right through
@@ -469,3 +473,74 @@ clock tree and TopMetal1 included, and only the changed nets are routed.
 Antenna rules are met by metal bridges, and hold on the new paths by
 wire. The A1 RTL synthesized at 7.143 ns is the netlist against which
 the patched layout is proved.
+
+10 Revision B0
+==============
+
+10.1 Function and slot
+----------------------
+
+Revision B0 is an all-layer revision of the 140 MHz grade with exactly
+the function of revision A1: its RTL is ``rtl/`` with the A1 patch
+applied, the copies that the build makes for A1, and its bench is the A1
+bench. It fits the same slot, with the ports, pins, pin order, outline
+and TopMetal1 straps of the routed 120 MHz layout, and is held to every
+limit of the 140 MHz grade. Its one further goal is power: at most
+20.0 mW on the bench workload at the typical corner and 7.143 ns, 15%
+below the 23.5 mW of the 140 MHz base.
+
+10.2 Where the power goes
+-------------------------
+
+About 44% of the base's power is in the clock network that toggles on
+every cycle: the trunk and H-tree, the tree below the quadrant taps, and
+the clock pins of the gates, of the ungated registers and of the SRAMs.
+The tree below the taps balanced about 800 sinks with buf_8 and buf_16
+cells, about two sinks a cell, and 382 of its 664 gate clock pins were
+copies of gates made by region, although 255 of the 282 gates of the RTL
+pass fewer than one cycle in ten on the bench workload. The 78 spare
+flops hung on the ungated clock in 62 clusters across the die. The
+split of the base by class and the figure of each change are in
+``runs/power.rst``.
+
+10.3 Spare flop regions
+-----------------------
+
+The spare cells are those of the base (section 9.1), with the same reach
+and kinds, and all are free. The spare flops are parked by region: the
+clusters of each quadrant are cut into runs of about eight along the
+quadrant's longer side, eight regions in all, and each region's flops
+are clocked through one spare clock gate (sg13g2_slgcp_1) on
+``core_clk`` beside its quadrant's tap. The gate's enable is tied low by
+a tie cell of its own, and its test enable is ``scan_en``. In the
+functional mode the region's clock stops, and the parked flops hold an
+unknown value that reaches no output, since each drives only the scan
+input of the next flop of its chain, directly or through hold buffers. In the shift mode the gate passes
+the clock and the flops shift in their chains as in the base.
+
+A metal-only change that uses a spare flop opens its region's gate by
+joining the gate's enable to a high source, such as a spare inverter
+whose input stays tied low, or to a function net. Only that region's
+clock then runs.
+
+The timer takes a gate's enable alone and ignores its test enable, so
+with the enable tied low it would stop the region's clock in the shift
+mode as well, and leave the parked flops' scan paths untimed. The region
+gates' enables are therefore held high by case analysis in both modes
+(``constraints/dcu_spare_regions.sdc``), ahead of each mode's own
+constraints. In the shift mode that is what the gate does. In the
+functional mode it times the paths that opening a region would start.
+
+10.4 Clock tree
+---------------
+
+The trunk, the H-tree, the SRAM branches, the delay stages and the
+queue stage are built as in the base. Below the taps and behind the
+gates the tree builder may use buf_4 as well as buf_8 and buf_16, and
+gathers a leaf's eight sinks from a span of 150 um. A gate is copied by
+region only where its duty on the bench workload is 20% or more, or
+where its registers span more than 1000 um. Below that duty a copy's
+every-cycle feed costs more than the gated wire it saves. The duty of
+each gate is taken from the sign-off power run of the base and stands in
+``flow/gate_duty.tsv``. The queue stage is kept, since without it the
+input queue's upper macro leads its registers by less than 0.7 ns.

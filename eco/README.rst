@@ -268,3 +268,20 @@ Target             Action
                    ``build/a1/results`` (DEF, GDS, odb, netlist, summary)
 ``a1-eco-checks``  Cells, held wiring, rules and masks against the base
 =================  ======================================================
+
+6 Opening a spare region of revision B0
+=======================================
+
+Revision B0 parks its spare flops behind one spare clock gate per
+region, with the gate's enable on a low tie of its own. A later
+metal-only change that uses a spare flop first opens the flop's region.
+``make b0-region-eco`` does this as a dry run on the routed B0 layout,
+with the stage of revision A1 and the edits of ``b0_region_edits.tcl``:
+a spare inverter whose input stays on its low tie drives the region
+gate's enable, and the gate's own tie is left without a load. The
+region is named by ``B0_REGION`` (default 5). The result goes to
+``build/b0_region/results`` and is copied to the flow variant
+``b0_open``, so that the B0 configuration can time it and read its power
+with ``signoff run signoff/dcu_fast_b0.toml -D variant=b0_open``. The
+dry run is not part of the release. Its figures are in
+``runs/power.rst``, section 7.
