@@ -57,10 +57,22 @@ The runs that decided something are listed below, each with its record.
    F8  GDS, spares        +0.60      0.00     n/a       0        0   0       n/a        spares.rst
    F9  GDS, spares        +0.55      0.00     see 6     0        0   0       1,950,566  spares.rst
    D7  A1 stage           +0.490     0.00     +0.078    n/a      0   0       n/a        a1.rst
+   B1  GDS, B0 trial      +0.46      0.00     +0.109    0        0   0       1,947,090  power.rst
+   B2  clock tree, B0     +0.42      0.00     +0.150    n/a      n/a n/a     n/a        power.rst
+   B3  clock tree, B0     +0.32      0.00     +0.150    n/a      n/a n/a     n/a        power.rst
+   B4  GDS, B0 trial      +0.51      0.00     +0.077    0        0   0       1,920,730  power.rst
+   B5  GDS, B0 trial      +0.45      0.00     +0.116    0        0   0       1,921,890  power.rst
+   B6  GDS, B0 trial      +0.45      0.00     +0.122    0        0   0       1,923,350  power.rst
+   B7  GDS, B0            +0.49      0.00     +0.099    0        0   0       1,917,750  power.rst
    === ================== ========== ======== ========= ======== === ======= ========== ================
 
 Runs F6 to F9 rebuild the 140 MHz grade with spare cells, and F9 is the
-base of release 1.2. Dry runs D1 to D6 of revision A1 are listed in
+base of release 1.2. Runs B1 to B7 are the trials of revision B0, each
+from the A1 netlist as a flow variant of its own, and B7 is the layout
+of B0 (``power.rst``). B2 and B3 stopped at the clock tree stage, whose
+hold figure is the flow's margin. Runs B8 and B9 rebuilt B7 with the
+spare regions' constraints in the flow, and gave a DEF with the same sum
+as B7's. Dry runs D1 to D6 of revision A1 are listed in
 ``spares.rst``, and D7, the stage as released, in ``a1.rst``, with the
 stage's own extraction. F9's area is that of every cell and macro from
 the flow's final report.
@@ -136,7 +148,7 @@ better than sign-off at the slow corner, so that margin should be kept.
 4 Hand-off views
 ================
 
-``make handoff`` writes the views of all four layouts and reads their
+``make handoff`` writes the views of all five layouts and reads their
 constraints back on the views alone (``handoff.rst``). Each corner's
 timing model is written in a session of its own with only that corner's
 libraries, on an SDC without ``set_driving_cell``. The slow and fast
@@ -191,7 +203,23 @@ command's own extraction.
    R3     dcu_eco     ECO of R3    +0.318     +0.082    PASS    0    70.0    this file
    R3     dcu_fast    e1f26e5      +0.497     +0.118    PASS    0    70.0    this file
    R3     dcu_fast_a1 A1 of R3     +0.499     +0.118    PASS    0    70.0    this file
+   B1     dcu_fast_b0 run B1       +0.312     +0.101    timing  n/a  n/a     power.rst
+   B4     dcu_fast_b0 run B4       +0.339     +0.066    timing  n/a  n/a     power.rst
+   B5     dcu_fast_b0 run B5       +0.391     +0.080    timing  n/a  n/a     power.rst
+   B6     dcu_fast_b0 run B6       +0.390     +0.114    timing  n/a  n/a     power.rst
+   B7a    dcu_fast_b0 run B7       n/a        n/a       stopped n/a  n/a     power.rst
+   B7b    dcu_fast_b0 run B7       +0.345     +0.080    timing  n/a  7.0     power.rst
+   B8     dcu_fast_b0 run B8       +0.345     +0.080    timing  n/a  9.7     power.rst
+   O1     dcu_fast_b0 region open  +0.345     +0.080    timing  n/a  n/a     power.rst
+   B7c    dcu_fast_b0 run B7       +0.345     +0.080    FAIL    0    48.0    power.rst
    ====== =========== ============ ========== ========= ======= ==== ======= ================
+
+The B0 runs B1 to B8 and O1 ran the timing groups, and all but B7b the
+power check, each with ``-D variant=`` naming its layout; their power
+figures are in ``power.rst``. B7a, the first whole sign-off of B7, failed
+the constrained check on 58 scan inputs after parked spare flops and was
+stopped during DRC. B7b ran the timing groups on the same layout with the
+spare regions' constraints, and B7c is the whole sign-off with them.
 
 S1 failed on configuration items only (``signoff_1.rst``). S2 ran on the
 layout of run 6 in a separate checkout, S3 on that of run 11, which is

@@ -157,8 +157,9 @@ sign-off is +0.080 ns against a flow margin of 0.15 ns.
 5 Result
 ========
 
-The class table of B7 against F9 is below (sign-off power run of the
-whole sign-off of B7).
+The class table of B7 against F9 is below (power check of B7c, the
+whole sign-off of B7, which passed every check but the record, since
+``runs/signoff.csv`` had no row for the level yet).
 
 .. table:: B7 against F9 by class
 

@@ -59,3 +59,18 @@ dcu_fast_a1,setup_slack_ns,0.49858
 dcu_fast_a1,synth_cells,48697
 dcu_fast_a1,timed_endpoints,35119
 dcu_fast_a1,wire_length_um,3.5828e+06
+dcu_fast_b0,bench_cycles_per_shot,4
+dcu_fast_b0,bench_empty_latency_cycles,24
+dcu_fast_b0,cell_area_um2,996274
+dcu_fast_b0,core_area_um2,3.00814e+06
+dcu_fast_b0,die_area_um2,3.10609e+06
+dcu_fast_b0,excepted_endpoints,8134
+dcu_fast_b0,exceptions,17
+dcu_fast_b0,hold_slack_ns,0.080156
+dcu_fast_b0,max_delays_ns,63.81
+dcu_fast_b0,period_ns,7.143
+dcu_fast_b0,power_mw,17.1745
+dcu_fast_b0,setup_slack_ns,0.345406
+dcu_fast_b0,synth_cells,48697
+dcu_fast_b0,timed_endpoints,34453
+dcu_fast_b0,wire_length_um,3.72088e+06
