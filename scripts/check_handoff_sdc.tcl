@@ -68,6 +68,15 @@ proc environment {array name operation} {
 trace add execution source enter sourced
 trace add variable ::env read environment
 
+# Pins that the constraints hold by case analysis on purpose
+set ::case_pins {}
+proc case_set {command operation} {
+  foreach object [lindex $command end] {
+    catch {lappend ::case_pins [get_full_name $object]}
+  }
+}
+trace add execution set_case_analysis enter case_set
+
 # Every warning fails, among them each get_ports, get_pins, get_cells or
 # get_clocks that matches nothing.
 foreach line [warnings [captured [list read_sdc $sdc]]] {
@@ -75,6 +84,7 @@ foreach line [warnings [captured [list read_sdc $sdc]]] {
 }
 trace remove execution source enter sourced
 trace remove variable ::env read environment
+trace remove execution set_case_analysis enter case_set
 foreach access [lsort -unique $::outside] {
   failed "constraints: $access"
 }
@@ -92,10 +102,19 @@ foreach clock [all_clocks] {
 # Every port and endpoint is constrained.
 set unchecked [captured [list check_setup -verbose -no_input_delay -no_output_delay \
   -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]]
+# A case analysis that the constraints set on a tied pin on purpose
+# (the spare region gates of revision B0) makes the timer warn that the
+# tie's value differs. That warning passes for such a pin alone.
 foreach line [split [string trim $unchecked] \n] {
-  if {[string trim $line] ne ""} {
-    failed "check_setup: $line"
+  if {[string trim $line] eq ""} {
+    continue
   }
+  if {[regexp {^Warning 1521: propagated logic value [01] differs from constraint value of [01] on pin (\S+)\.$} \
+        $line -> pin] && $pin in $::case_pins} {
+    puts "note  case analysis over a tie on $pin"
+    continue
+  }
+  failed "check_setup: $line"
 }
 
 # ======================================================================
