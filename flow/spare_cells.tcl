@@ -57,6 +57,10 @@ set tie_fanout 8
 # Widest run of a cluster in one row (um)
 set row_span 26
 
+# Free sites between neighbouring spare cells of a cluster, for a trial
+# of pin access (SPARE_CELL_GAP, none by default)
+set ::spare_cell_gap [expr {[info exists ::env(SPARE_CELL_GAP)] ? $::env(SPARE_CELL_GAP) : 0}]
+
 # ======================================================================
 # Keep-outs
 # ======================================================================
@@ -341,7 +345,7 @@ proc cluster_places {cells cx cy} {
       set width [[$inst getMaster] getWidth]
       if {$x + $width <= $x1 && [free_span $y $x [expr {$x + $width}]]} {
         lappend places $inst $x $y $orient
-        incr x $width
+        incr x [expr {$width + $::spare_cell_gap * $site_width}]
       } else {
         lappend left $inst
       }
