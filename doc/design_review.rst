@@ -490,7 +490,11 @@ R-1 to R-6 below.
      - Moderate
      - Open. Keep-outs over the 810 open pins while the base was routed
        left 1,668 and 972 router violations (``runs/spares.rst``, section
-       4). The stage passes over a spare that it cannot reach.
+       4). The stage passes over a spare that it cannot reach. In B0, 901
+       of 1,136 spares have every pin open by the geometric count of
+       ``scripts/spare_access.py`` (884 of 1,106 in F9), and gaps of two
+       sites between spares (run B10) routed clean but left 860, so they
+       were not kept (``runs/power.rst``, section 8).
      - The stage's rounds, which name each spare passed over
    * - R-3
      - The spare-diode fallback took the same unreachable diode in every

@@ -64,6 +64,7 @@ The runs that decided something are listed below, each with its record.
    B5  GDS, B0 trial      +0.45      0.00     +0.116    0        0   0       1,921,890  power.rst
    B6  GDS, B0 trial      +0.45      0.00     +0.122    0        0   0       1,923,350  power.rst
    B7  GDS, B0            +0.49      0.00     +0.099    0        0   0       1,917,750  power.rst
+   B10 GDS, B0 trial      +0.59      0.00     +0.101    0        0   0       1,918,250  power.rst
    === ================== ========== ======== ========= ======== === ======= ========== ================
 
 Runs F6 to F9 rebuild the 140 MHz grade with spare cells, and F9 is the
@@ -72,7 +73,8 @@ from the A1 netlist as a flow variant of its own, and B7 is the layout
 of B0 (``power.rst``). B2 and B3 stopped at the clock tree stage, whose
 hold figure is the flow's margin. Runs B8 and B9 rebuilt B7 with the
 spare regions' constraints in the flow, and gave a DEF with the same sum
-as B7's. Dry runs D1 to D6 of revision A1 are listed in
+as B7's. B10 tried gaps between spare cells for pin access (finding R-2)
+and was not kept. Dry runs D1 to D6 of revision A1 are listed in
 ``spares.rst``, and D7, the stage as released, in ``a1.rst``, with the
 stage's own extraction. F9's area is that of every cell and macro from
 the flow's final report.

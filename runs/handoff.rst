@@ -1,5 +1,5 @@
 .. ======================================================================
-.. handoff.rst    Hand-off views of the four layouts
+.. handoff.rst    Hand-off views of the five layouts
 .. ======================================================================
 
 ==============
@@ -8,9 +8,10 @@ Hand-off views
 
 ``make handoff`` writes the views of the frozen 120 MHz layout into
 ``build/views``, those of the kit-update ECO into ``build/views_eco``,
-those of the 140 MHz base into ``build/views_fast`` and those of revision
-A1 into ``build/views_a1`` (Integration Notes, section 1), then reads
-each mode's SDC back.
+those of the 140 MHz base into ``build/views_fast``, those of revision
+A1 into ``build/views_a1`` and those of revision B0 into
+``build/views_b0`` (Integration Notes, section 1), then reads each mode's
+SDC back.
 
 1 Constraints standing alone
 ============================
@@ -44,6 +45,15 @@ missing slack line. It failed, as it must, on a copy with one
 port 'no_such_port' not found``) and on one without the
 ``shot_out_ready`` input delays.
 
+Revision B0's views read the spare regions' constraints ahead of each
+mode's (``constraints/dcu_spare_regions.sdc``). Without them the
+read-back of B0's functional views failed with 81 lines, unconstrained
+scan inputs after parked spare flops among them. With them, the timer
+warns once a region gate that the tie's 0 differs from the case
+(STA-1521), and the read-back failed on those 8 lines. It now passes that
+warning as a note on a pin that the SDC itself holds by case analysis,
+and fails on it anywhere else.
+
 2 Read-back figures
 ===================
 
@@ -71,14 +81,17 @@ session of its own with that corner's libraries alone.
    140 MHz    shift  +26.760        +0.110         +26.720        +0.118
    A1         func   +0.490         +0.110         +0.499         +0.118
    A1         shift  +26.760        +0.110         +26.721        +0.118
+   B0         func   +0.317         +0.100         +0.345         +0.080
+   B0         shift  +26.791        +0.100         +26.725        +0.080
    ========== ====== ============== ============== ============== ==============
 
 The views' extraction is the flow's, and sign-off's is its own, with via
 resistance, so the two differ by up to 0.1 ns of setup and 12 ps of hold.
 Each hand-off netlist holds the antenna diodes that the DEF and SPEF hold
 (22 frozen, 24 ECO, 101 in the 140 MHz base and in A1, whose 78 unused
-spare diodes are counted among them), and the read-back, which fails on
-any netlist or parasitics warning, gave none at any of the four levels.
+spare diodes are counted among them, and 90 in B0), and the read-back,
+which fails on any netlist or parasitics warning, gave none at any of
+the five levels.
 On the netlists of release 1.0, which left the diodes out, it failed with
 154 warnings at the slow corner of the frozen views. The 140 MHz rows of
 release 1.1 (F5, without spares) were +0.612 and +0.054 ns in the

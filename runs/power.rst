@@ -246,7 +246,52 @@ every edge to its tree and to the clock pins of its 12 flops, whose data
 stay tied. Setup (+0.345 ns) and hold (+0.080 ns) equal B7's, since B7's
 constraints already time every parked flop as if its region were open.
 
-8 Not done
+8 Spare pin access (finding R-2)
+================================
+
+``scripts/spare_access.py`` counts, on a routed DEF, the spare cells whose
+every signal pin can still be reached: a Via1 must land on the pin's
+Metal1 shape at a Metal2 track, with its Metal2 pad at Metal2 spacing
+from every wire, pad and patch of another net, and its cut at Via1
+spacing from every other net's Via1. A pin's own tie does not block it.
+This is a geometric estimate, not the router. On F9 it flags both output
+pins that A1's stage found shut in (``spare_c06_or2_2_0/X`` and
+``spare_c07_or2_2_0/X``).
+
+.. table:: Spares with every pin open, by kind
+
+   ================== ====== ====== ====== ======= =======
+   Kind               F9     F9     B7     B7      B10
+                      cells  open   cells  open    open
+   ================== ====== ====== ====== ======= =======
+   sg13g2_nand2_2     78     59     80     65      53
+   sg13g2_nor2_2      78     70     80     66      74
+   sg13g2_and2_2      78     59     80     64      66
+   sg13g2_or2_2       78     58     80     56      28
+   sg13g2_a21oi_2     62     46     64     50      49
+   sg13g2_o21ai_1     62     57     64     56      57
+   sg13g2_xor2_1      62     30     64     32      31
+   sg13g2_mux2_2      78     66     80     68      59
+   sg13g2_inv_2       78     69     80     64      61
+   sg13g2_buf_2       62     48     64     52      56
+   sg13g2_buf_4       16     16     16     14      16
+   sg13g2_antennanp   78     66     80     71      63
+   sg13g2_sdfrbpq_2   78     26     80     24      30
+   sg13g2_tiehi       62     62     64     64      61
+   sg13g2_tielo       156    152    160    155     156
+   All                1,106  884    1,136  901     860
+   ================== ====== ====== ====== ======= =======
+
+The flops fare worst, since they have the most pins. As a method other
+than the router blockages of release 1.2, run B10 rebuilt B7 with two
+free sites between neighbouring spare cells of each cluster
+(``SPARE_CELL_GAP=2`` in ``flow/spare_cells.tcl``, off by default).
+Routing stayed clean (0 router violations, flow setup +0.59 ns, hold
++0.101 ns), but the count fell from 901 to 860 (OR2 from 56 to 28), so
+the gaps did not keep the pins open. It was not kept, and B0 is released
+with B7's 901.
+
+9 Not done
 ==========
 
 The gated tree was not resized. The hold and slew margins were not
