@@ -214,6 +214,11 @@ command's own extraction.
    B8     dcu_fast_b0 run B8       +0.345     +0.080    timing  n/a  9.7     power.rst
    O1     dcu_fast_b0 region open  +0.345     +0.080    timing  n/a  n/a     power.rst
    B7c    dcu_fast_b0 run B7       +0.345     +0.080    FAIL    0    48.0    power.rst
+   R4     dcu         7c6ebe1      +0.356     +0.077    PASS    0    140.7   this file
+   R4     dcu_eco     ECO of R4    +0.318     +0.082    PASS    0    140.7   this file
+   R4     dcu_fast    7c6ebe1      +0.497     +0.118    PASS    0    140.7   this file
+   R4     dcu_fast_a1 A1 of R4     +0.499     +0.118    PASS    0    140.7   this file
+   R4     dcu_fast_b0 7c6ebe1      +0.345     +0.080    PASS    0    140.7   this file
    ====== =========== ============ ========== ========= ======= ==== ======= ================
 
 The B0 runs B1 to B8 and O1 ran the timing groups, and all but B7b the
@@ -367,4 +372,36 @@ above 10,000 cells, the kit's extra DRC rules. Its mutant check caught 29
 of 30 drawn mutants and 20 of 20 in control logic at each of the four
 levels, with ``u_core_reset_sync.stage1`` never reset as the survivor,
 which the extra bench catches outside a release (``reset_release.rst``).
+
+10 Release run of 1.3
+=====================
+
+R4 is one ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 7c6ebe1, with an empty build folder linked under ``/var/cache``
+and ``SIGNOFF_JOBS=12``. It rebuilt every layout from the committed
+files, ran the five whole sign-offs at the release bars, the own checks
+of every level (for B0 with the spare regions and the parked flops), the
+ECO's and A1 stage's checks, and ``make handoff`` for all five, and ended
+with exit 0 after 140.7 minutes (8,444 s). Two CI runs shared the machine
+during it, so it took twice R3's time. It printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dcu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dcu_fast: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dcu_fast_a1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS dcu_fast_b0: 31 passed; not applicable: rebuilt, levels, faults
+   Parked spare flops: 80 of 80 unknown
+   Kit update check: all passed
+   Spare check: 0 failed
+   f58bb905...  build/flow/results/ihp-sg13g2/echinus_dcu/b0/6_final.def
+   de2b0f4a...  build/flow/results/ihp-sg13g2/echinus_dcu/b0/6_final.gds (dates left out)
+
+Every record passed, and every figure of ``signoff.csv`` equals R4's to
+its six digits at each of the five levels. The eight sums of the
+released layouts equal those of 1.2, and B0's DEF has the sum of B7's
+(``handoff.rst``). B0's power is 17.174 mW against the goal of 20.0 mW.
+At the release bars the mutant check caught 29 of 30 drawn mutants and
+20 of 20 in control logic at every level, B0 included, as in R3.
 

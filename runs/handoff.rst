@@ -61,7 +61,8 @@ The read-back figures of the 120 MHz layouts are those of ``make
 handoff`` on the layouts of sign-off runs S8 and E4, and R3 gave the same
 ones. Those of the 140 MHz base with spares and of revision A1 are those
 of the release run R3, on the layouts whose sign-off figures equal F9's
-and M2's. The hand-off parasitics are extracted from the nominal rules
+and M2's. Those of revision B0 are those of R4 on B7's layout, and equal
+those of ``make b0-views-check`` on B7 itself. The hand-off parasitics are extracted from the nominal rules
 (the updated kit's for the ECO and the 140 MHz grade) with the
 capacitance times 1.12 at the slow corner and 0.88 at the fast corner,
 as sign-off takes them. Each corner's timing model is written in a
@@ -104,7 +105,8 @@ The 120 MHz sums below are those of the DEF and GDS on which the
 sign-off runs S8 and E4 were made, and R3 rebuilt them unchanged. The
 140 MHz base and A1 sums are those of R3, whose figures equal F9's and
 M2's; the sums of F9's and D7's own files were not written down before
-their build folder was lost. ``make signoff`` prints the same eight sums at its
+their build folder was lost. The B0 sums are those of R4, whose DEF sum
+equals that of B7's. ``make signoff`` prints the same ten sums at its
 end (``make sums``, by ``scripts/layout_sums.py``), so that a rebuild can
 be compared with them. A GDS stream holds its time of writing in its
 library and cell headers, so a rebuilt GDS differs in those bytes alone,
@@ -122,6 +124,8 @@ first 100,000 bytes of a frozen GDS).
    a2670656861f397c87fdee67c5839671015e18e55b0cb003b3a92c0bd4af97bb  140 MHz 6_final.gds (dates left out)
    5979354f4e95469a3cd6178c1549ef28b203b1f2657ac0149f459af6df681721  A1 6_final.def
    6fa1c9e81ded8843a951c4c33fa928a58161091d10a5e378e3eb0bae53c87152  A1 6_final.gds (dates left out)
+   f58bb905dc1783784d8dcba21535117ec5f5bae23e36bfeaa4193d69ea916031  B0 6_final.def
+   de2b0f4a077756eb4b7a4ae2ee71b97e8afb656eb8544036d3d2d2c60e6427b8  B0 6_final.gds (dates left out)
 
 The sums of release 1.0's layouts were 892594b6 (frozen DEF), ca4ccbe3
 (frozen GDS), e96946f0 (ECO DEF) and a1ea5938 (ECO GDS), and those of
