@@ -221,6 +221,41 @@ b0-flow-%: $(B0_FLOW_RESULTS)/1_2_yosys.v $(B0_FLOW_RESULTS)/1_2_yosys.sdc $(FAS
 	$(FLOW_B0) $*
 
 # ======================================================================
+# Compact derivative: revision B0 laid out in the compact slot
+# ======================================================================
+
+# Trials run as variants of their own (COMPACT_VARIANT), as for B0.
+COMPACT_VARIANT      ?= compact
+COMPACT_FLOW_CONFIG  ?= $(ROOT)/flow/config_compact.mk
+COMPACT_FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(COMPACT_VARIANT)
+COMPACT_FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/$(COMPACT_VARIANT)
+COMPACT_LEAD_SDC     := $(ROOT)/constraints/dcu_compact_place.sdc
+
+FLOW_COMPACT = $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(COMPACT_FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_NICKNAME=$(TOP) FLOW_VARIANT=$(COMPACT_VARIANT) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(A1_SYNTH_NETLIST) FAST_KIT=$(FAST_KIT) \
+	RCX_RULES=$(FAST_KIT)/IHP_rcx_patterns.rules \
+	-o $(COMPACT_FLOW_RESULTS)/1_2_yosys.v -o $(COMPACT_FLOW_RESULTS)/1_2_yosys.sdc
+
+$(COMPACT_FLOW_RESULTS)/1_2_yosys.v: $(A1_SYNTH_NETLIST)
+	mkdir -p $(@D)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(COMPACT_FLOW_RESULTS)/1_synth.odb; }
+	touch $@
+
+# The placement constraints: the grade's, and the SRAM clock pins' lead
+$(COMPACT_FLOW_RESULTS)/1_2_yosys.sdc: $(FAST_SYNTH_SDC) $(COMPACT_LEAD_SDC)
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ && rm $@.new || { mv $@.new $@ && rm -f $(COMPACT_FLOW_RESULTS)/1_synth.odb; }
+	touch $@
+
+# make compact-flow-place, compact-flow-finish ...
+compact-flow-%: $(COMPACT_FLOW_RESULTS)/1_2_yosys.v $(COMPACT_FLOW_RESULTS)/1_2_yosys.sdc $(FAST_KIT_FILES)
+	$(FLOW_COMPACT) $*
+
+# ======================================================================
 # Simulation: Poppy
 # ======================================================================
 
