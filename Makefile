@@ -32,7 +32,9 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
         floorplan-check fast-place fast-floorplan-check early-fast signoff signoff-run signoff-eco-run \
         signoff-fast-run insertion own-checks-run own-checks fast-own-checks kit-check handoff sums clean \
         a1-model-test a1-bench early-a1 spare-check signoff-a1-run a1-own-checks a1-layout-picture spare-picture \
-        b0-place b0-floorplan-check early-b0 signoff-b0-run b0-own-checks b0-layout-picture
+        b0-place b0-floorplan-check early-b0 signoff-b0-run b0-own-checks b0-layout-picture \
+        compact-place compact-floorplan-check early-compact compact-screen signoff-compact-run compact-own-checks \
+        compact-layout-picture gate-duty-check ci-steps ci-base
 
 all: place
 
@@ -123,12 +125,53 @@ b0-floorplan-check: b0-place
 early-b0: b0-place
 	$(SIGNOFF) run signoff/dcu_fast_b0.toml -j $(SIGNOFF_JOBS) --early $(B0_PLACED_DEF) --out $(BUILD)/signoff/b0_early
 
+# The compact derivative: the A1 netlist placed in the compact slot, its
+# floorplan check, its constraints on that placement, and the screen of
+# a placed trial (global route and setup by path class, against B0's
+# placement)
+COMPACT_PLACED_DEF := $(COMPACT_FLOW_RESULTS)/3_3_place_gp.def
+
+compact-place: compact-flow-3_3_place_gp
+
+compact-floorplan-check: compact-place
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(COMPACT_PLACED_DEF) FLOORPLAN_CONFIG=$(COMPACT_FLOW_CONFIG) \
+		FLOORPLAN_LOG=$(BUILD)/check_floorplan_$(COMPACT_VARIANT).log
+
+early-compact: compact-place
+	$(SIGNOFF) run signoff/dcu_compact.toml -j $(SIGNOFF_JOBS) --early $(COMPACT_PLACED_DEF) \
+		--out $(BUILD)/signoff/$(COMPACT_VARIANT)_early
+
+SCREEN_VARIANT ?= $(COMPACT_VARIANT)
+SCREEN_OUT     ?= $(BUILD)/screen/$(SCREEN_VARIANT)
+
+compact-screen:
+	mkdir -p $(SCREEN_OUT)
+	SCREEN_DB=$(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(SCREEN_VARIANT)/3_place.odb SCREEN_OUT=$(SCREEN_OUT) \
+		FAST_KIT=$(FAST_KIT) THREADS=$(THREADS) $(LAYOUT_TOOL) -exit -no_splash -no_init scripts/trial_screen.tcl \
+		> $(SCREEN_OUT)/screen.log 2>&1 || { tail -20 $(SCREEN_OUT)/screen.log; exit 1; }
+	grep -E '^SCREEN|GRT-0096|^Total ' $(SCREEN_OUT)/screen.log
+	python3 scripts/channel_cut.py $(SCREEN_OUT)/route.guide $(SCREEN_OUT)/channel.txt
+
 # ======================================================================
 # Continuous integration
 # ======================================================================
 
-ci: model-test bench rate-sections place equiv-placed early early-eco floorplan-check early-fast fast-floorplan-check \
-    a1-model-test a1-bench early-a1 b0-floorplan-check early-b0
+# Independent levels run side by side, each step once, at pinned thread
+# counts: CI_JOBS steps at a time, each with CI_THREADS threads.
+CI_JOBS    ?= 3
+CI_THREADS ?= 4
+
+ci:
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS)
+
+ci-steps: model-test bench rate-sections ci-base early-eco early-fast fast-floorplan-check \
+          a1-model-test a1-bench early-a1 b0-floorplan-check early-b0 compact-floorplan-check early-compact
+
+# The steps on the 120 MHz placement, one after another once it stands
+ci-base: place
+	$(MAKE) equiv-placed
+	$(MAKE) early
+	$(MAKE) floorplan-check
 
 # ======================================================================
 # Sign-off
@@ -238,6 +281,36 @@ b0-own-checks: b0-flow-finish
 signoff-b0-run:
 	$(SIGNOFF) run signoff/dcu_fast_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# The gate duties that B0 and the compact copy gates by, measured again
+# on the A1 bench (the activity of dcu_fast_a1's power run), must equal
+# those of flow/gate_duty.tsv.
+gate-duty-check:
+	python3 scripts/gate_duty.py $(BUILD)/signoff/dcu_fast_a1/activity/activity.tcl $(BUILD)/gate_duty_a1.tsv \
+		--run "dcu_fast_a1 (the A1 bench)"
+	grep -v '^#' flow/gate_duty.tsv > $(BUILD)/gate_duty_committed.txt
+	grep -v '^#' $(BUILD)/gate_duty_a1.tsv > $(BUILD)/gate_duty_a1.txt
+	diff $(BUILD)/gate_duty_committed.txt $(BUILD)/gate_duty_a1.txt > $(BUILD)/gate_duty_a1.diff || \
+		{ echo "FAIL  gate duties of the A1 bench differ from flow/gate_duty.tsv:"; head -20 $(BUILD)/gate_duty_a1.diff; exit 1; }
+	@echo "pass  gate duties of the A1 bench equal flow/gate_duty.tsv ($$(grep -vc '^#' flow/gate_duty.tsv) gates)"
+
+# The compact derivative takes every check of revision B0, with its own
+# floorplan figures.
+COMPACT_CHECKS := $(BUILD)/checks/compact
+COMPACT_OWN     = OWN_RESULTS=$(COMPACT_FLOW_RESULTS) OWN_CONFIG=$(COMPACT_FLOW_CONFIG) \
+                  OWN_SDC=$(ROOT)/constraints/dcu_fast_b0_func.sdc OWN_CHECKS=$(COMPACT_CHECKS) \
+                  OWN_SIGNOFF=$(BUILD)/signoff/dcu_compact OWN_PARKED=1
+
+compact-own-checks: compact-flow-finish
+	mkdir -p $(COMPACT_CHECKS)
+	$(MAKE) own-checks-run $(COMPACT_OWN)
+	$(MAKE) kit-check KIT_CHECK_CONFIG=signoff/dcu_compact.toml KIT_CHECK_LEVEL=dcu_compact \
+		KIT_CHECK_DEF=$(COMPACT_FLOW_RESULTS)/6_final.def KIT_CHECK_LOGS=$(COMPACT_FLOW_LOGS)
+	$(MAKE) spare-check SPARE_DEF=$(COMPACT_FLOW_RESULTS)/6_final.def SPARE_REGIONS=1 \
+		SPARE_LOG=$(COMPACT_CHECKS)/check_spares.log
+
+signoff-compact-run:
+	$(SIGNOFF) run signoff/dcu_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 KIT_CHECK_CONFIG ?= signoff/dcu_fast.toml
 KIT_CHECK_LEVEL  ?= dcu_fast
 KIT_CHECK_DEF    ?= $(FAST_FLOW_RESULTS)/6_final.def
@@ -284,9 +357,13 @@ signoff: flow-finish
 	$(MAKE) a1-eco
 	$(MAKE) signoff-a1-run
 	$(MAKE) a1-own-checks
+	$(MAKE) gate-duty-check
 	$(MAKE) b0-flow-finish
 	$(MAKE) signoff-b0-run
 	$(MAKE) b0-own-checks
+	$(MAKE) compact-flow-finish
+	$(MAKE) signoff-compact-run
+	$(MAKE) compact-own-checks
 	$(MAKE) handoff
 	$(MAKE) sums
 
@@ -297,10 +374,11 @@ LAYOUT_SUMS := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds \
                $(FAST_FLOW_RESULTS)/6_final.def $(FAST_FLOW_RESULTS)/6_final.gds \
                $(A1_RESULTS)/6_final.def $(A1_RESULTS)/6_final.gds
 B0_SUMS     := $(B0_FLOW_RESULTS)/6_final.def $(B0_FLOW_RESULTS)/6_final.gds
+COMPACT_SUMS := $(COMPACT_FLOW_RESULTS)/6_final.def $(COMPACT_FLOW_RESULTS)/6_final.gds
 
 # The GDS holds its time of writing, so its sum leaves the dates out.
 sums:
-	@cd $(ROOT) && python3 scripts/layout_sums.py $(patsubst $(ROOT)/%,%,$(LAYOUT_SUMS) $(B0_SUMS))
+	@cd $(ROOT) && python3 scripts/layout_sums.py $(patsubst $(ROOT)/%,%,$(LAYOUT_SUMS) $(B0_SUMS) $(COMPACT_SUMS))
 
 # Pictures of the routed layouts for the README, drawn by OpenROAD and
 # cut to 64 colours to stay small
@@ -326,6 +404,9 @@ a1-layout-picture: $(A1_RESULTS)/6_final.def
 
 b0-layout-picture: $(B0_FLOW_RESULTS)/6_final.def
 	$(call layout_picture,$<,$(ROOT)/runs/layout_b0.png)
+
+compact-layout-picture: $(COMPACT_FLOW_RESULTS)/6_final.def
+	$(call layout_picture,$<,$(ROOT)/runs/layout_compact.png)
 
 # Spare clusters (red) and the lag unit (blue) of the 140 MHz base
 PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

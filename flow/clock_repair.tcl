@@ -38,6 +38,14 @@ dict for {name net} $clock_nets {
 }
 puts "Clock fanout repair: $split_count buffers"
 
+# A level whose placement constraints gave the SRAM clock pins their
+# planned lead as a latency (PLACEMENT_LEAD_SDC) loses it here: the tree
+# now gives the lead.
+if {[info exists ::env(PLACEMENT_LEAD_SDC)] && $::env(PLACEMENT_LEAD_SDC) ne ""} {
+  unset_clock_latency [get_pins {*/A_CLK */B_CLK}]
+  puts "Placement lead of the SRAM clock pins taken off"
+}
+
 # Port budgets count from the mean clock arrival once the tree stands,
 # so the constraints are read again before the repair.
 set ::clock_tree_built 1

@@ -9,10 +9,19 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 array set macro [find_srams]
 
-set halo         [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
-set queue_gap    [expr {2 * $halo}]
-set bank_gap     [expr {2 * $halo}]
-set bank_channel [expr {round(200 * $dbu)}]
+# Halos west and east of a macro, and north and south of it (its pin
+# side and the side opposite). The residual channel between the banks'
+# pin rows is 200 um unless a level sets its own.
+lassign $::env(MACRO_PLACE_HALO) keep_x keep_y
+if {$keep_y eq ""} {
+  set keep_y $keep_x
+}
+set keep_x       [expr {round($keep_x * $dbu)}]
+set keep_y       [expr {round($keep_y * $dbu)}]
+set channel      [expr {[info exists ::env(MACRO_BANK_CHANNEL)] ? $::env(MACRO_BANK_CHANNEL) : 200}]
+set queue_gap    [expr {2 * $keep_x}]
+set bank_gap     [expr {2 * $keep_x}]
+set bank_channel [expr {round($channel * $dbu)}]
 
 # Hooks run inside a proc, so what the procs share is global.
 set ::manufacturing_grid [[ord::get_db_tech] getManufacturingGrid]
@@ -57,14 +66,14 @@ place_sram $macro(bank,2) $west_x $upper_y R0
 place_sram $macro(bank,3) $east_x $upper_y R0
 
 # The cluster must clear both queues with their halos.
-set cluster_top    [expr {$upper_y + $bank_height + $halo}]
-set cluster_bottom [expr {$lower_y - $halo}]
-if {$cluster_top > [[$macro(in,lo) getBBox] yMin] - $halo ||
-    $cluster_bottom < [[$macro(out,lo) getBBox] yMax] + $halo} {
+set cluster_top    [expr {$upper_y + $bank_height + $keep_y}]
+set cluster_bottom [expr {$lower_y - $keep_y}]
+if {$cluster_top > [[$macro(in,lo) getBBox] yMin] - $keep_y ||
+    $cluster_bottom < [[$macro(out,lo) getBBox] yMax] + $keep_y} {
   utl::error FLW 911 "Core too small: the residual cluster meets a queue's halo"
 }
 
 # Halos
 foreach key [array names macro] {
-  odb::dbBox_create $macro($key) $halo $halo $halo $halo
+  odb::dbBox_create $macro($key) $keep_x $keep_y $keep_x $keep_y
 }

@@ -12,37 +12,61 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 array set macro [find_srams]
 
-set halo     [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+# Halos west and east of a macro, and north and south of it
+lassign $::env(MACRO_PLACE_HALO) keep_x keep_y
+if {$keep_y eq ""} {
+  set keep_y $keep_x
+}
+set keep_x   [expr {round($keep_x * $dbu)}]
+set keep_y   [expr {round($keep_y * $dbu)}]
 set pin_band [expr {round(40 * $dbu)}]
 
 # Cluster and channel edges, from the placed banks
 set west_x         [[$macro(bank,0) getBBox] xMin]
 set east_x         [[$macro(bank,1) getBBox] xMin]
 set bank_width     [[$macro(bank,0) getBBox] getDX]
-set cluster_top    [expr {[[$macro(bank,2) getBBox] yMax] + $halo}]
-set cluster_bottom [expr {[[$macro(bank,0) getBBox] yMin] - $halo}]
-set channel_bottom [expr {[[$macro(bank,0) getBBox] yMax] + $halo}]
-set channel_top    [expr {[[$macro(bank,2) getBBox] yMin] - $halo}]
+set cluster_top    [expr {[[$macro(bank,2) getBBox] yMax] + $keep_y}]
+set cluster_bottom [expr {[[$macro(bank,0) getBBox] yMin] - $keep_y}]
+set channel_bottom [expr {[[$macro(bank,0) getBBox] yMax] + $keep_y}]
+set channel_top    [expr {[[$macro(bank,2) getBBox] yMin] - $keep_y}]
+
+# The stock macro placer soft-blocks each fixed macro with its halo.
+# MACRO_SOFT_HALOS = 0 takes those blockages off; no level sets it (the
+# compact's trial C4 did, and overflowed more: runs/compact.rst).
+if {[info exists ::env(MACRO_SOFT_HALOS)] && !$::env(MACRO_SOFT_HALOS)} {
+  set removed 0
+  foreach blockage [$block getBlockages] {
+    set owner [$blockage getInstance]
+    if {[$blockage isSoft] && $owner ne "NULL" && [[$owner getMaster] isBlock]} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+    }
+  }
+  puts "Soft blockages of the macro placer taken off: $removed"
+}
 
 # Halos as hard placement blockages, which the global placer keeps
 # cells out of as it does the macros.
 foreach key [array names macro] {
   set box [$macro($key) getBBox]
   odb::dbBlockage_create $block \
-    [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
-    [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
+    [expr {max([$box xMin] - $keep_x, [$core xMin])}] [expr {max([$box yMin] - $keep_y, [$core yMin])}] \
+    [expr {min([$box xMax] + $keep_x, [$core xMax])}] [expr {min([$box yMax] + $keep_y, [$core yMax])}]
 }
 
 # Soft blockages over the corridors between the queues and the cluster,
 # which carry the wires between west and east. A band along each
 # queue's pin row stays open for its pin cells and the queue's logic.
-set cluster_west [expr {$west_x - $halo}]
-set cluster_east [expr {$east_x + $bank_width + $halo}]
+set cluster_west [expr {$west_x - $keep_x}]
+set cluster_east [expr {$east_x + $bank_width + $keep_x}]
 set corridors [list \
-  $cluster_top [expr {[[$macro(in,lo) getBBox] yMin] - $halo - $pin_band}] \
-  [expr {[[$macro(out,lo) getBBox] yMax] + $halo + $pin_band}] $cluster_bottom]
+  $cluster_top [expr {[[$macro(in,lo) getBBox] yMin] - $keep_y - $pin_band}] \
+  [expr {[[$macro(out,lo) getBBox] yMax] + $keep_y + $pin_band}] $cluster_bottom]
+# A level whose cells need the corridors (the compact slot) leaves them
+# open: MACRO_CORRIDORS = 0.
+set corridors_blocked [expr {![info exists ::env(MACRO_CORRIDORS)] || $::env(MACRO_CORRIDORS)}]
 foreach {bottom top} $corridors {
-  if {$top > $bottom} {
+  if {$corridors_blocked && $top > $bottom} {
     set blockage [odb::dbBlockage_create $block $cluster_west $bottom $cluster_east $top]
     $blockage setSoft
   }
@@ -204,8 +228,8 @@ proc place_at_pins {macro rows cells} {
 # Bands beside each pin edge: half the channel for a bank, the open
 # band of the corridor for a queue
 set channel_middle [expr {($channel_bottom + $channel_top) / 2}]
-set in_edge  [expr {[[$macro(in,lo) getBBox] yMin] - $halo}]
-set out_edge [expr {[[$macro(out,lo) getBBox] yMax] + $halo}]
+set in_edge  [expr {[[$macro(in,lo) getBBox] yMin] - $keep_y}]
+set out_edge [expr {[[$macro(out,lo) getBBox] yMax] + $keep_y}]
 set bands [list \
   in,lo  $in_edge  [expr {$in_edge - $pin_band}] \
   in,hi  $in_edge  [expr {$in_edge - $pin_band}] \

@@ -56,6 +56,13 @@ VIEWS_RULES_b0       ?= $(FAST_KIT)/IHP_rcx_patterns.rules
 VIEWS_SDC_b0_func    ?= $(BUILD)/views_b0_sdc/dcu_b0_func.sdc
 VIEWS_SDC_b0_shift   ?= $(BUILD)/views_b0_sdc/dcu_b0_shift.sdc
 
+VIEWS_SOURCE_compact    ?= $(COMPACT_FLOW_RESULTS)
+VIEWS_DIR_compact       ?= $(BUILD)/views_compact
+VIEWS_RC_compact        ?= $(FAST_KIT)/setRC.tcl
+VIEWS_RULES_compact     ?= $(FAST_KIT)/IHP_rcx_patterns.rules
+VIEWS_SDC_compact_func  ?= $(BUILD)/views_b0_sdc/dcu_b0_func.sdc
+VIEWS_SDC_compact_shift ?= $(BUILD)/views_b0_sdc/dcu_b0_shift.sdc
+
 # Revision B0's modes hold its spare flop regions' gates open for
 # timing, so its views read the regions' constraints joined ahead of
 # each mode's, as sign-off reads them.
@@ -229,7 +236,7 @@ views_args = VIEWS_LEVEL=$(1) \
              $(foreach mode,$(VIEWS_MODES),VIEWS_SDC_$(mode)=$(VIEWS_SDC_$(1)_$(mode)))
 
 .PHONY: eco-views eco-views-check fast-views fast-views-check a1-views a1-views-check b0-views b0-views-check \
-        handoff-check
+        compact-views compact-views-check handoff-check
 eco-views:
 	$(MAKE) views $(call views_args,eco)
 
@@ -254,4 +261,10 @@ b0-views:
 b0-views-check:
 	$(MAKE) views-check $(call views_args,b0)
 
-handoff-check: views-check eco-views-check fast-views-check a1-views-check b0-views-check
+compact-views:
+	$(MAKE) views $(call views_args,compact)
+
+compact-views-check:
+	$(MAKE) views-check $(call views_args,compact)
+
+handoff-check: views-check eco-views-check fast-views-check a1-views-check b0-views-check compact-views-check

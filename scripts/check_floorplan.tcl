@@ -173,11 +173,13 @@ if {[info exists settings(CORE_SITES)]} {
   check [expr {abs($core_width - $settings(CORE_SITES) * $site_width) < 0.01 &&
                abs($core_height - $settings(CORE_ROWS) * $site_height) < 0.01}] \
     [format "core of %s sites by %s rows" $settings(CORE_SITES) $settings(CORE_ROWS)]
-  if {[info exists settings(CORE_UTILIZATION_MAX)]} {
+  if {[info exists settings(CORE_UTILIZATION_MAX)] && $settings(CORE_UTILIZATION_MAX) ne ""} {
     check [expr {$utilization <= $settings(CORE_UTILIZATION_MAX)}] \
       [format "utilization at the floorplan %.2f%%, derived from the slot (at most %s%%)" $utilization \
         $settings(CORE_UTILIZATION_MAX)]
   } else {
+    # A slot of its own (the compact): the utilization that its outline
+    # gives, within half a point
     check [expr {abs($utilization - $settings(CORE_UTILIZATION)) <= 0.5}] \
       [format "utilization at the floorplan %.2f%% in the frozen outline (target %s%%)" $utilization \
         $settings(CORE_UTILIZATION)]
@@ -257,18 +259,37 @@ if {[array size macro] == 8} {
   set offset    [expr {hypot($cluster_x - [$core xCenter], $cluster_y - [$core yCenter]) / $dbu}]
   check [expr {$offset <= 5.0}] [format "residual cluster %.1f um from the core's centre" $offset]
   set channel [expr {double([[$macro(bank,2) getBBox] yMin] - [[$macro(bank,0) getBBox] yMax]) / $dbu}]
-  check [expr {abs($channel - 200.0) <= 20.0}] [format "residual channel %.1f um between the pin rows" $channel]
+  if {[info exists settings(MACRO_BANK_CHANNEL)]} {
+    # A level that derives its own channel is held to it.
+    check [expr {abs($channel - $settings(MACRO_BANK_CHANNEL)) <= 1.0}] \
+      [format "residual channel %.1f um between the pin rows (want %s um)" $channel $settings(MACRO_BANK_CHANNEL)]
+  } else {
+    check [expr {abs($channel - 200.0) <= 20.0}] [format "residual channel %.1f um between the pin rows" $channel]
+  }
 }
 
 # ======================================================================
 # Halos, keep-outs and fences
 # ======================================================================
 
-set halo [expr {round([lindex $settings(MACRO_PLACE_HALO) 0] * $dbu)}]
+# West and east of each macro, then north and south of it (the pin side
+# and the side opposite); one figure serves both when only one is given.
+lassign $settings(MACRO_PLACE_HALO) halo_x halo_y
+if {$halo_y eq ""} {
+  set halo_y $halo_x
+}
+set halo_x [expr {round($halo_x * $dbu)}]
+set halo_y [expr {round($halo_y * $dbu)}]
 foreach inst $macros {
   set box [$inst getHalo]
-  check [expr {$box ne "NULL" && min([$box xMin], [$box yMin], [$box xMax], [$box yMax]) >= $halo}] \
-    "[$inst getName]: halo of [um $halo] um"
+  if {$halo_x == $halo_y} {
+    check [expr {$box ne "NULL" && min([$box xMin], [$box yMin], [$box xMax], [$box yMax]) >= $halo_x}] \
+      "[$inst getName]: halo of [um $halo_x] um"
+  } else {
+    check [expr {$box ne "NULL" && [$box xMin] == $halo_x && [$box xMax] == $halo_x &&
+                 [$box yMin] == $halo_y && [$box yMax] == $halo_y}] \
+      "[$inst getName]: halo of [um $halo_x] um west and east, [um $halo_y] um on the pin side and opposite"
+  }
 }
 
 # Cells on a row site are legalized, and are held to the keep-outs.
@@ -304,10 +325,10 @@ foreach inst [$block getInsts] {
 }
 foreach inst $macros {
   set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - $halo}]
-  set y1 [expr {[$box yMin] - $halo}]
-  set x2 [expr {[$box xMax] + $halo}]
-  set y2 [expr {[$box yMax] + $halo}]
+  set x1 [expr {[$box xMin] - $halo_x}]
+  set y1 [expr {[$box yMin] - $halo_y}]
+  set x2 [expr {[$box xMax] + $halo_x}]
+  set y2 [expr {[$box yMax] + $halo_y}]
   foreach row [$block getRows] {
     set r [$row getBBox]
     if {[$r xMin] < $x2 && [$r xMax] > $x1 && [$r yMin] < $y2 && [$r yMax] > $y1} {
@@ -338,15 +359,20 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-check [expr {$soft >= 3}] "soft placement blockages in the channels between macros ($soft)"
+if {[info exists settings(MACRO_CORRIDORS)] && !$settings(MACRO_CORRIDORS)} {
+  # Corridors open to cells: the residual channel's blockage alone
+  check [expr {$soft >= 1}] "soft placement blockage over the residual channel ($soft)"
+} else {
+  check [expr {$soft >= 3}] "soft placement blockages in the channels between macros ($soft)"
+}
 
 # Residual channel: its DOUT capture flops inside, and otherwise only
 # cells on the banks' nets and tie cells.
 if {[array size macro] == 8} {
   set channel_x1 [[$macro(bank,0) getBBox] xMin]
   set channel_x2 [[$macro(bank,1) getBBox] xMax]
-  set channel_y1 [expr {[[$macro(bank,0) getBBox] yMax] + $halo}]
-  set channel_y2 [expr {[[$macro(bank,2) getBBox] yMin] - $halo}]
+  set channel_y1 [expr {[[$macro(bank,0) getBBox] yMax] + $halo_y}]
+  set channel_y2 [expr {[[$macro(bank,2) getBBox] yMin] - $halo_y}]
   set bank_nets {}
   foreach key {bank,0 bank,1 bank,2 bank,3} {
     foreach iterm [$macro($key) getITerms] {
