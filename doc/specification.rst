@@ -544,3 +544,155 @@ every-cycle feed costs more than the gated wire it saves. The duty of
 each gate is taken from the sign-off power run of the base and stands in
 ``flow/gate_duty.tsv``. The queue stage is kept, since without it the
 input queue's upper macro leads its registers by less than 0.7 ns.
+
+11 Compact derivative
+=====================
+
+11.1 Function and slot
+----------------------
+
+The compact derivative (level ``dcu_compact``) is revision B0 laid out
+in the slot of a second chip, about 15% smaller than the released one.
+Its netlist is the A1 netlist synthesized at 7.143 ns (the copies that
+the build makes for ``dcu_fast_a1`` and ``dcu_fast_b0``), its bench is
+the A1 bench, and the updated kit, B0's clock tree settings and B0's
+spare flop regions are used at every stage. It changes no RTL and no
+bench, and it is held to every limit and own check of the 140 MHz grade
+except the slot, and to a power goal of at most 18.0 mW on the bench
+workload.
+
+The 54% starting utilization of section 5 belongs to the released design
+and its slot, which stay as signed off. The compact's outline is the
+second chip's slot, and its utilization follows from it: at 54% the cells
+and macros would need a core of 3.06 mm², larger than the released one.
+
+The core is 3,914 sites by 355 rows, 1878.72 x 1341.90 um (2.521 mm²,
+1.4:1 with the long side west to east), and the die, with the released
+margins of 12 um beside the core and 15.12 um above and below it,
+1902.72 x 1372.14 um (2,610,800 um², against 3,106,086 um² for the
+released slot: 15.9% less). The limits allow at most 1,922.5 x 1,373.2 um
+and 2,640,000 um². The synthesized cells (726,041 um² in the A1 netlist)
+and the macros (921,480 um²) fill 65.35% of the core at the floorplan.
+
+11.2 Halos, corridors and the residual channel
+----------------------------------------------
+
+The arrangement of section 5 stays: the input queue pair along the north
+edge at its west end, the output queue pair along the south edge at its
+east end, and the four residual banks as a 2 x 2 cluster at the core's
+centre with all four pin rows facing one west to east channel. The
+released halos (40 um) and channel (200 um) would leave B7's placed cells
+(996,274 um² at sign-off) 91% of the area outside the macros, halos and
+channel. Each is therefore derived anew from what it carries.
+
+Pin side (north and south of a macro). Every signal pin of both macros
+lies on one edge, on Metal2: 376 pins in 681 um on the two-port macro and
+188 in 410 um on the single-port one, at most 15 in any 10 um. Each pin's
+cell stands under it in the rows nearest the halo, up to about 8 um to
+either side, so a dense group turns its wires on Metal3 in the halo: 15
+turns at the 0.42 um Metal3 pitch take 6.3 um, 9.0 um at the 70% that
+global routing leaves on Metal3. The core grid's Metal1 rails stop at the
+halo, and the via stacks that join them to TopMetal1 stand in the nearest
+rows, so two rows (7.56 um) are added for the pin cells' own access: 16.6
+um, taken as 20 um. The side opposite the pins has the same figure,
+since rows are cut round a macro by one figure above and below it.
+
+West and east sides. No pin lies on them, and the SRAM grid's Metal5
+straps (every 10 um across the macro) and the core grid's (1.6 um wide
+every 52.92 um) both end at the halo. The gap between the two banks of
+each row is two side halos wide and carries the north to south wires
+between the channel and the logic below and above the cluster. In
+trial C5 (15 um side halos, a 30 um gap) 67 nets crossed a west to east
+cut through the upper gap, against about 90 tracks that global routing
+leaves there on Metal2 (0.48 um pitch, 55% left) and Metal4 (0.48 um,
+90% left), and the gap's north mouth overflowed. At 20 um (a 40 um gap)
+the same nets take about 56% of its 120 tracks. The side halo is
+therefore 20 um as well. Its cost on the south edge: the 115 host and
+test pins take the 447.7 um from the core's west edge to the output
+queue's halo (3.9 um a pin).
+
+The residual channel. Its width is counted from the nets that cross a
+north to south cut through it (``scripts/channel_cut.py`` on the global
+route guides of B0's placement): 227 nets at the middle cut, 197 at the
+east mouth. West to east wires in the channel run on Metal3 and Metal5,
+each with 2.38 tracks per um at the 0.42 um pitch. The core grid's
+Metal5 straps take 2 x (1.6 + 2 x 0.42) um in every 52.92 um, 9.4%, and
+global routing leaves 70% of Metal3 and 90% of Metal5: 1.67 + 1.94 =
+3.61 tracks per um. The 227 nets need 62.9 um. The banks' pin cells
+(262 for each bank: capture flops, input flops and their ties) fill four
+rows and part of a fifth beside each pin row, 5 x 3.78 = 18.9 um a side,
+and each pin side has its 20 um halo:
+
+.. table:: Width of the residual channel
+
+   ======================================== ==========
+   Item                                     um
+   ======================================== ==========
+   227 nets at 3.61 tracks per um           62.9
+   Pin cell rows, 2 x 5 x 3.78              37.8
+   Pin-side halos, 2 x 20                   40.0
+   Sum                                      140.7
+   Channel between the pin rows             140
+   ======================================== ==========
+
+Trial C1, with a 120 um channel, overflowed on Metal3 at the channel's
+west mouth, where 407 nets crossed in that layout.
+
+The corridors between the queues and the cluster keep the soft placement
+blockages of section 5, with a 40 um band open along each queue's pin row.
+Trials that opened them to cells (C3 to C6) overflowed between 5 and 73
+gcell edges around the cluster and in the corridors, since the wires
+between west and east then had to cross rows of cells.
+
+.. table:: Area left to standard cells (core 2.521 mm², macros 0.921 mm²)
+
+   ======================================== ============ ============ ============
+   Floorplan                                Halos (mm²)  Channel      Left to cells
+   ======================================== ============ ============ ============
+   40 um halos, 200 um channel              0.392        0.110        1.098 (B7: 91%)
+   20 um halos, 120 um channel (the plan)   0.187        0.070        1.342 (74%)
+   20 um halos, 140 um channel (compact)    0.187        0.087        1.325 (75%)
+   ======================================== ============ ============ ============
+
+The channel counts between the pin-side halos; the corridors' soft
+blockages (0.201 mm² in the compact) are counted as left to cells, since
+cells may be placed there once the rest is full.
+
+11.3 Pins and supply straps
+---------------------------
+
+Every port keeps its edge and its order along that edge, as in the
+routed B0 layout, and sign-off holds both (``[frozen]`` keeps ``ports``
+and ``pin_order``). The positions follow the new edges
+(``flow/pins_compact.tcl``, written by ``scripts/compact_pins.py``): the
+shot inputs are scaled from the stretch between the core's south edge and
+the input queue's halo in the released slot to the same stretch in the
+compact one, the host and test pins likewise along the south edge from the
+core's west edge to the output queue's halo, and the shot outputs keep
+their spacing and move down with the output queue's halo. Every position
+stands on its layer's track and at least two tracks from its neighbour.
+``core_clk`` and ``core_rst_n`` stay at the middle of the west edge.
+
+The TopMetal1 straps are the slot's: 4.0 um wide at a 60 um pitch, VDD
+and VSS 6 um apart, the first pair 15 um from the core's west edge, as
+many as the width takes (31 pairs). They are the block's supply pins, and
+the chip's grid lands on them as on the released slot. The Metal5 straps
+are the slot's: 1.6 um wide every 52.92 um, each centred on a rail of
+its own net.
+
+11.4 Placement constraints
+--------------------------
+
+Before the clock tree is built the clocks are ideal, so a two-port read
+path (section 8) misses by 0.5 ns whatever the floorplan. The compact's
+placement constraints give the twelve SRAM clock pins their planned lead
+of 0.7 ns as a clock latency (``constraints/dcu_compact_place.sdc``),
+which the clock repair takes off once the tree is built
+(``flow/clock_repair.tcl``). Sign-off never reads that file.
+
+A floorplan trial is judged at global route before any clock tree: the
+overflow, the congestion report and the placement picture, and setup at
+the slow corner by path class (the lag loop, the jump length, the queue
+gate enables and the macro read paths) against B0's placement read the
+same way (``make compact-screen``), each class within 0.15 ns of B0's.
+The trials are recorded in ``runs/compact.rst``.

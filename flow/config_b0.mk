@@ -34,7 +34,8 @@ export CTS_CLUSTER_DIAMETER = 150
 # cycle, and saves gated wire only on the cycles that the gate passes.
 # A gate whose duty in the bench workload is below 20% is therefore
 # copied only past the idle span (um). The duty of each gate is that of
-# run F9 (gate_duty.tsv, written by scripts/gate_duty.py).
+# run F9 (A0) and, equal to six digits, of the A1 bench in release run R4
+# (gate_duty.tsv, written by scripts/gate_duty.py; make gate-duty-check).
 export CLOCK_GATE_DUTY      = $(FLOW_DIR)/gate_duty.tsv
 export CLOCK_COPY_DUTY      = 0.2
 export CLOCK_IDLE_GATE_SPAN = 1000

@@ -31,11 +31,6 @@ export CORE_UTILIZATION_MAX =
 export MACRO_PLACE_HALO   = 20 20
 export MACRO_BANK_CHANNEL = 140
 
-# The corridors between the queues and the residual cluster stay open to
-# cells: the compact's cells need them (Design Specification, section
-# 11.2). In the released slot they carry soft placement blockages.
-export MACRO_CORRIDORS = 0
-
 # ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------

@@ -62,8 +62,8 @@ set cluster_east [expr {$east_x + $bank_width + $keep_x}]
 set corridors [list \
   $cluster_top [expr {[[$macro(in,lo) getBBox] yMin] - $keep_y - $pin_band}] \
   [expr {[[$macro(out,lo) getBBox] yMax] + $keep_y + $pin_band}] $cluster_bottom]
-# A level whose cells need the corridors (the compact slot) leaves them
-# open: MACRO_CORRIDORS = 0.
+# MACRO_CORRIDORS = 0 leaves them open to cells; no level sets it (the
+# compact's trials C3 to C6 did: runs/compact.rst).
 set corridors_blocked [expr {![info exists ::env(MACRO_CORRIDORS)] || $::env(MACRO_CORRIDORS)}]
 foreach {bottom top} $corridors {
   if {$corridors_blocked && $top > $bottom} {
