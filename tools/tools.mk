@@ -64,7 +64,9 @@ FLOW_RESULTS  := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/base
 
 # The netlist and SDC are placed in the results by the rules below, and
 # -o keeps the flow from running its own synthesis again on every call.
-FLOW = $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+# The flow's own steps run one at a time (-j 1), also when CI runs levels
+# side by side: its makefile is not written for parallel steps.
+FLOW = $(MAKE) -j 1 -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	DESIGN_NICKNAME=$(TOP) FLOW_VARIANT=base \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
@@ -129,7 +131,7 @@ $(FAST_SYNTH_SDC): $(FAST_SYNTH_SDC_SRC) $(ROOT)/constraints/dcu_func.sdc
 	mkdir -p $(FAST_SYNTH_DIR)
 	sed -e '/dcu_func.sdc\]$$/{r $(ROOT)/constraints/dcu_func.sdc' -e 'd}' $(FAST_SYNTH_SDC_SRC) > $@
 
-FLOW_FAST = $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+FLOW_FAST = $(MAKE) -j 1 -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FAST_FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	DESIGN_NICKNAME=$(TOP) FLOW_VARIANT=fast \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
@@ -198,7 +200,7 @@ B0_FLOW_CONFIG  ?= $(ROOT)/flow/config_b0.mk
 B0_FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(B0_VARIANT)
 B0_FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/$(B0_VARIANT)
 
-FLOW_B0 = $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+FLOW_B0 = $(MAKE) -j 1 -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(B0_FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	DESIGN_NICKNAME=$(TOP) FLOW_VARIANT=$(B0_VARIANT) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
@@ -231,7 +233,7 @@ COMPACT_FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(COMPACT_VARIANT
 COMPACT_FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/$(COMPACT_VARIANT)
 COMPACT_LEAD_SDC     := $(ROOT)/constraints/dcu_compact_place.sdc
 
-FLOW_COMPACT = $(MAKE) -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+FLOW_COMPACT = $(MAKE) -j 1 -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(COMPACT_FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	DESIGN_NICKNAME=$(TOP) FLOW_VARIANT=$(COMPACT_VARIANT) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
