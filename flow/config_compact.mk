@@ -48,3 +48,12 @@ export PINS_FROZEN = $(FLOW_DIR)/pins_compact.tcl
 # constraints, and the clock repair takes the latency off again once the
 # tree is built.
 export PLACEMENT_LEAD_SDC = $(PROJECT_DIR)/constraints/dcu_compact_place.sdc
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+# The grid of pdn.tcl, as in the slot. With 355 rows the last Metal5 VDD
+# strap lies on the core's top rail, where its own TopVia1 arrays would
+# overlap those of the rail's via stacks; they are taken off.
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_edge_vias.tcl
