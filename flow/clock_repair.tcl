@@ -53,6 +53,52 @@ source $::env(DESIGN_SDC_FILE)
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# Every input port meets a buffer or inverter of its own before any
+# logic (sign-off's port_buffers check). The repair may take a port's
+# buffer away to gain time on its path; in the compact it did so on
+# shot_out_ready. A level that sets PORT_BUFFERS_KEPT gets a buffer put
+# back there, at the core's edge beside the port.
+if {[info exists ::env(PORT_BUFFERS_KEPT)] && $::env(PORT_BUFFERS_KEPT)} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set dbu   [$block getDbUnitsPerMicron]
+  set mended {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [$bterm getName] in {core_clk hclk}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set inputs 0
+      set outputs 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+          continue
+        }
+        incr inputs  [expr {[$mterm getIoType] eq "INPUT"}]
+        incr outputs [expr {[$mterm getIoType] eq "OUTPUT"}]
+      }
+      if {[$master isSequential] || [$master isBlock] || $inputs != 1 || $outputs != 1} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_buffer_net
+    lappend mended [$bterm getName]
+  }
+  puts "Port buffers put back: [llength $mended] $mended"
+}
+
 detailed_placement
 check_placement -verbose
 

@@ -50,6 +50,15 @@ export PINS_FROZEN = $(FLOW_DIR)/pins_compact.tcl
 export PLACEMENT_LEAD_SDC = $(PROJECT_DIR)/constraints/dcu_compact_place.sdc
 
 # ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# The clock repair took shot_out_ready's port buffer away in trial C9,
+# which sign-off's port_buffers check fails; it is put back
+# (flow/clock_repair.tcl).
+export PORT_BUFFERS_KEPT = 1
+
+# ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
 

@@ -14,6 +14,21 @@ dcu,setup_slack_ns,0.356317
 dcu,synth_cells,47498
 dcu,timed_endpoints,34905
 dcu,wire_length_um,3.64592e+06
+dcu_compact,bench_cycles_per_shot,4
+dcu_compact,bench_empty_latency_cycles,24
+dcu_compact,cell_area_um2,981823
+dcu_compact,core_area_um2,2.52105e+06
+dcu_compact,die_area_um2,2.6108e+06
+dcu_compact,excepted_endpoints,8134
+dcu_compact,exceptions,17
+dcu_compact,hold_slack_ns,0.028367
+dcu_compact,max_delays_ns,63.81
+dcu_compact,period_ns,7.143
+dcu_compact,power_mw,17.3781
+dcu_compact,setup_slack_ns,0.562001
+dcu_compact,synth_cells,48697
+dcu_compact,timed_endpoints,34473
+dcu_compact,wire_length_um,3.30195e+06
 dcu_eco,bench_cycles_per_shot,4
 dcu_eco,bench_empty_latency_cycles,24
 dcu_eco,cell_area_um2,959057
