@@ -606,3 +606,92 @@ after this review and needed no further one.
        count that may move (section 7).
      - The frozen group of ``dcu_fast_b0``
 
+
+7 Review of the compact derivative
+==================================
+
+Section 13 of the plan (area recovery: revision B0 in a slot about 15%
+smaller) was read against the requirements and the rest of the plan,
+recomputing the outline from the goals and margins, the starting
+utilization, the area left to cells, the south edge's pin stretch and the
+bank channel's nets, and working the placement-stage test through the
+macro read paths. The findings DR-32 to DR-36 are listed below with what
+the derivative does about each.
+
+.. list-table:: Compact derivative plan review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-32
+     - Before the clock tree the SRAM clock pins have no lead. A 2P read
+       path is 7.035 ns with the 5% derate, and with 0.4 ns of setup and
+       0.214 ns of uncertainty it misses by 0.506 ns whatever the
+       floorplan, so a placement test of "within 5% of the period"
+       fails every trial, or without the derate passes a lag loop 0.7 ns
+       worse than B7's.
+     - Serious
+     - The twelve SRAM clock pins carry the planned lead of 0.7 ns as a
+       clock latency in the compact's placement constraints
+       (``constraints/dcu_compact_place.sdc``), taken off by the clock
+       repair once the tree is built. Placed setup is judged by path
+       class (lag loop, jump length, queue gate enables, macro read
+       paths) against B0's placement read the same way, each within
+       0.15 ns (``scripts/trial_screen.tcl``).
+     - The placement-stage table of every compact trial beside B0's, in
+       ``runs/compact.rst``
+   * - DR-33
+     - At 54% the cells and macros need a 3.056 mm² core, larger than the
+       released 3.008 mm², so no smaller outline keeps the requirements'
+       starting utilization, and the floorplan check, which holds the
+       released figures, would fail the compact.
+     - Moderate
+     - The Design Specification (sections 5 and 11.1) states that the 54%
+       belongs to the released design and slot, and that the compact's
+       outline is the second chip's slot. The floorplan check holds the
+       compact to its own settings (65.4% utilization within half a
+       point, 20 um halos, a 140 um channel, 3,914 sites by 355 rows) and
+       the released levels to theirs, as before.
+     - The floorplan and scan check of ``dcu_compact`` in CI; the
+       released levels' checks pass with the same lines as at 1.3 (B0's
+       placed DEF was rebuilt with the changed scripts and had the same
+       sum)
+   * - DR-34
+     - The plan listed the limits file's contents and named the 2.7 ns
+       insertion cap and the 0.7 ns SRAM lead as binding, but neither was
+       in the list, and a hand-typed copy of the grade's limits can drift.
+     - Moderate
+     - Both are own checks, which ``make signoff`` runs on the compact at
+       slow and fast on its sign-off parasitics. The limits file is the
+       locked copy, unchanged; a change to the grade's limits goes into
+       both files.
+     - The own insertion and SRAM lead checks of ``dcu_compact`` in
+       ``make signoff``
+   * - DR-35
+     - Counting all 752 bank pin nets against Metal2 to Metal5 pushes the
+       channel back toward 200 um; counting about 190 through-nets
+       against all four layers passes a 60 um channel that would be
+       about 76% full before its own flops' wiring and the straps.
+     - Moderate
+     - The channel's width is counted from the nets across a north to
+       south cut at its middle (227) and east mouth (197) on B0's global
+       route, against the Metal3 and Metal5 tracks less the straps,
+       plus five pin cell rows a side and the two pin-side halos: 140 um
+       (Design Specification, section 11.2).
+     - The channel derivation in the Design Specification, and the cut
+       counts and congestion of each trial in ``runs/compact.rst`` (the
+       120 um channel of trial C1 overflowed at its west mouth)
+   * - DR-36
+     - The released levels hold 1.4:1 on the core. The plan's 2.54 mm²
+       core needed a 1.414:1 core, and 1,343 um is no whole number of
+       rows.
+     - Minor
+     - The compact's core is 3,914 sites by 355 rows, 1878.72 x 1341.90
+       um (1.400:1), in a die of 1902.72 x 1372.14 um (2,610,800 um²),
+       at 65.35% starting utilization.
+     - The floorplan check of ``dcu_compact`` (core in whole sites and
+       rows, 1.4:1) and the outline goals of its limits

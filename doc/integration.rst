@@ -19,8 +19,9 @@ program it.
 The views below are written by ``make handoff`` from the routed
 databases, into ``build/views/`` for the frozen 120 MHz design,
 ``build/views_eco/`` for its kit-update ECO, ``build/views_fast/`` for
-the 140 MHz base, ``build/views_a1/`` for its revision A1 and
-``build/views_b0/`` for revision B0. The timing
+the 140 MHz base, ``build/views_a1/`` for its revision A1,
+``build/views_b0/`` for revision B0 and ``build/views_compact/`` for the
+compact derivative. The timing
 models, parasitics and constraints of the ECO and of the 140 MHz levels
 are written with the updated placement RC and extraction rules.
 ``echinus_dcu.sha256`` in each folder holds the sums of all views, and
@@ -246,3 +247,65 @@ run on the routed B0 layout: one spare inverter 31 um from the gate,
 two nets changed, 30.5 um of new wire, and only Metal2, Metal3, Via1 and
 Via2 changed (``runs/power.rst``, section 7).
 
+
+9 The compact derivative
+========================
+
+The compact derivative (level ``dcu_compact``) is revision B0, with its
+function, constraints by mode, spare cells and parked spare flops,
+laid out in the slot of a second chip. Every mask differs from B0's. It
+draws 17.4 mW on the bench workload at the typical corner (B0: 17.2 mW),
+and its views are in ``build/views_compact/``.
+
+Outline. The die is 1902.72 x 1372.14 um (2,610,800 um²), with the core
+of 1878.72 x 1341.90 um at (12.00, 15.12). The block's LEF gives the
+outline, pins and obstructions.
+
+Pins. Every port keeps its edge and its order along that edge as in B0
+and the other levels; the positions follow the new edges
+(``flow/pins_compact.tcl``, which gives each pin's place and shape).
+Metal3 pins on the west and east edges, Metal2 pins on the south edge,
+none on the north edge:
+
+.. table:: Pin stretches of the compact (um along the edge, pin centres)
+
+   ======== ========================================= =====================
+   Edge     Pins                                      Stretch
+   ======== ========================================= =====================
+   West     ``shot_in_data``, ``shot_in_valid``,       y = 15.54 to 1117.20
+            ``shot_in_ready``
+   West     ``core_clk``, ``core_rst_n``              y = 684.60, 680.82
+   East     ``shot_out_data``, ``shot_out_valid``,     y = 254.94 to 309.54
+            ``shot_out_ready``
+   South    AHB port, ``hclk``, ``hresetn``            x = 12.00 to 405.12
+   South    ``scan_in``, ``scan_out``, ``scan_en``,    x = 406.08 to 459.36
+            ``test_mode``
+   ======== ========================================= =====================
+
+Supplies. VDD and VSS are vertical TopMetal1 straps over the whole
+block, 4.0 um wide at a 60 um pitch, as in the released slot: 32 VSS
+straps centred at x = 27 + 60k um (k = 0 to 31) and 31 VDD straps at
+x = 37 + 60k um (k = 0 to 30), from y = 14.9 to 1357.65 um. The chip's
+TopMetal2 grid must cross and join them along their length, as on the
+released slot. TopMetal2 is free over the block.
+
+Clocks. The clock tree is built anew, so the chip must take the
+compact's clock arrivals from the table below (``make insertion`` on the
+compact's layout with its sign-off parasitics, run K2), not those of B0.
+
+.. table:: Clock insertion delay of the compact (ns)
+
+   ========== ======= ======== ======= ======= ==================
+   Clock      Corner  Minimum  Mean    Maximum Register mean
+   ========== ======= ======== ======= ======= ==================
+   core_clk   slow    0.508    2.067   2.586   2.100
+   core_clk   fast    0.222    0.882   1.080   0.896
+   hclk       slow    0.188    0.900   1.208   0.920
+   hclk       fast    0.078    0.387   0.530   0.396
+   ========== ======= ======== ======= ======= ==================
+
+The figures include the parked spare flops, timed as if their regions
+were open. The compact has 6 spare flop regions (67 flops from 53
+clusters), against B0's 8, since the smaller core needs fewer clusters
+to reach every logic cell within 150 um. They are parked and opened as
+in B0 (section 8).

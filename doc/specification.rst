@@ -286,7 +286,9 @@ net delays carry a 5% derate early and late.
 
 The outline is a rectangle of 1.4:1 with the long side west to east.
 Utilization is the area of the synthesized cells and macros over the core
-area and starts at 54%. The synthesized cells take 700,861 um2 and the
+area and starts at 54%. That figure belongs to the released design and
+its slot; the compact derivative's outline is the slot of a second chip,
+and its utilization follows from it (section 11). The synthesized cells take 700,861 um2 and the
 macros 921,480 um2, so the core is 2051.04 x 1466.64 um (3.01 mm2, whole
 sites and rows) and the die, with a margin of 12 um beside the core and
 15.12 um above and below it, 2075.04 x 1496.88 um (3,106,086 um2). The
@@ -673,9 +675,11 @@ their spacing and move down with the output queue's halo. Every position
 stands on its layer's track and at least two tracks from its neighbour.
 ``core_clk`` and ``core_rst_n`` stay at the middle of the west edge.
 
-The TopMetal1 straps are the slot's: 4.0 um wide at a 60 um pitch, VDD
-and VSS 6 um apart, the first pair 15 um from the core's west edge, as
-many as the width takes (31 pairs). They are the block's supply pins, and
+The TopMetal1 straps are the slot's: 4.0 um wide at a 60 um pitch, the
+first VSS strap centred 15 um from the core's west edge and each VDD
+strap 10 um east of its VSS strap (6 um apart), as many as the width
+takes: 32 VSS straps (centres at x = 27 to 1887 um) and 31 VDD straps
+(37 to 1837 um), against 34 of each in the released slot. They are the block's supply pins, and
 the chip's grid lands on them as on the released slot. The Metal5 straps
 are the slot's: 1.6 um wide every 52.92 um, each centred on a rail of
 its own net.

@@ -65,7 +65,27 @@ The runs that decided something are listed below, each with its record.
    B6  GDS, B0 trial      +0.45      0.00     +0.122    0        0   0       1,923,350  power.rst
    B7  GDS, B0            +0.49      0.00     +0.099    0        0   0       1,917,750  power.rst
    B10 GDS, B0 trial      +0.59      0.00     +0.101    0        0   0       1,918,250  power.rst
+   C1  global route, cmp  -0.550     n/a      n/a       6        n/a n/a     n/a        compact.rst
+   C2  global route, cmp  -1.019     n/a      n/a       1        n/a n/a     n/a        compact.rst
+   C3  global route, cmp  -0.757     n/a      n/a       5        n/a n/a     n/a        compact.rst
+   C4  global route, cmp  -0.948     n/a      n/a       31       n/a n/a     n/a        compact.rst
+   C5  global route, cmp  -0.237     n/a      n/a       19       n/a n/a     n/a        compact.rst
+   C6  global route, cmp  -0.461     n/a      n/a       73       n/a n/a     n/a        compact.rst
+   C7  GDS, compact       +0.52      0.00     +0.08     14       28  0       1,904,869  compact.rst
+   C8  global route, cmp  -14.52     n/a      n/a       2,711    n/a n/a     n/a        compact.rst
+   C9  GDS, compact       +0.52      0.00     +0.08     14       0   0       n/a        compact.rst
+   C10 GDS, compact       +0.52      0.00     +0.07     18       0   0       1,903,303  compact.rst
    === ================== ========== ======== ========= ======== === ======= ========== ================
+
+Runs C1 to C10 are the floorplan trials of the compact derivative in the
+second chip's slot (``compact.rst``). The rows that stop at global route
+give the trial screen's setup (the lag loop at the slow corner, ideal
+clocks with the SRAMs' planned lead, global-route parasitics) and its
+overflow. The GDS rows give the flow's own figures, and their overflow
+is that of the flow's global route after the clock tree (B7's was 18 on
+the same count). C7's DRC column counts the router's 28 markers on
+TopVia1 at the core's top rail, which C9 removed; C10 is the compact's
+layout.
 
 Runs F6 to F9 rebuild the 140 MHz grade with spare cells, and F9 is the
 base of release 1.2. Runs B1 to B7 are the trials of revision B0, each
@@ -219,7 +239,16 @@ command's own extraction.
    R4     dcu_fast    7c6ebe1      +0.497     +0.118    PASS    0    140.7   this file
    R4     dcu_fast_a1 A1 of R4     +0.499     +0.118    PASS    0    140.7   this file
    R4     dcu_fast_b0 7c6ebe1      +0.345     +0.080    PASS    0    140.7   this file
+   K1     dcu_compact run C9       +0.484     +0.007    FAIL    0    57      compact.rst
+   K2     dcu_compact run C10      +0.562     +0.028    PASS    0    58      compact.rst
    ====== =========== ============ ========== ========= ======= ==== ======= ================
+
+K1 and K2 are the whole sign-off runs of the compact's routed trials C9
+and C10 (``-D variant=``); K2 wrote the compact's rows of
+``signoff.csv`` (``--record``). K1 failed ``electrical`` on a port
+without a buffer and ``record`` (no row yet). Their minutes are from the
+clock readings before and after each run, to the minute; K1 shared the
+machine with a CI run.
 
 The B0 runs B1 to B8 and O1 ran the timing groups, and all but B7b the
 power check, each with ``-D variant=`` naming its layout; their power
