@@ -241,7 +241,20 @@ command's own extraction.
    R4     dcu_fast_b0 7c6ebe1      +0.345     +0.080    PASS    0    140.7   this file
    K1     dcu_compact run C9       +0.484     +0.007    FAIL    0    57      compact.rst
    K2     dcu_compact run C10      +0.562     +0.028    PASS    0    58      compact.rst
+   R5     dcu         dd05470      +0.356     +0.077    PASS    0    203.1   this file
+   R5     dcu_eco     ECO of R5    +0.318     +0.082    PASS    0    203.1   this file
+   R5     dcu_fast    dd05470      +0.497     +0.118    PASS    0    203.1   this file
+   R5     dcu_fast_a1 A1 of R5     +0.499     +0.118    PASS    0    203.1   this file
+   R5     dcu_fast_b0 dd05470      +0.345     +0.080    PASS    0    203.1   this file
+   R5     dcu_compact dd05470      +0.562     +0.028    PASS    0    203.1   this file
    ====== =========== ============ ========== ========= ======= ==== ======= ================
+
+R5 is the release run of 1.4: one ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12`` on a clean checkout of dd05470, exit 0 after 12,186 s
+(the minutes of the whole run, for every level; a CI run shared the
+machine for 15 minutes). Every record passed, so each level's figures
+equal those of ``signoff.csv`` to its six digits, and the twelve layout
+sums equal those of ``handoff.rst``.
 
 K1 and K2 are the whole sign-off runs of the compact's routed trials C9
 and C10 (``-D variant=``); K2 wrote the compact's rows of

@@ -1,5 +1,5 @@
 .. ======================================================================
-.. handoff.rst    Hand-off views of the five layouts
+.. handoff.rst    Hand-off views of the six layouts
 .. ======================================================================
 
 ==============
@@ -9,9 +9,11 @@ Hand-off views
 ``make handoff`` writes the views of the frozen 120 MHz layout into
 ``build/views``, those of the kit-update ECO into ``build/views_eco``,
 those of the 140 MHz base into ``build/views_fast``, those of revision
-A1 into ``build/views_a1`` and those of revision B0 into
-``build/views_b0`` (Integration Notes, section 1), then reads each mode's
-SDC back.
+A1 into ``build/views_a1``, those of revision B0 into
+``build/views_b0`` and those of the compact derivative into
+``build/views_compact`` (Integration Notes, section 1), then reads each
+mode's SDC back. The compact's views read the spare regions' constraints
+ahead of each mode's, as B0's do.
 
 1 Constraints standing alone
 ============================
@@ -84,15 +86,19 @@ session of its own with that corner's libraries alone.
    A1         shift  +26.760        +0.110         +26.721        +0.118
    B0         func   +0.317         +0.100         +0.345         +0.080
    B0         shift  +26.791        +0.100         +26.725        +0.080
+   Compact    func   +0.533         +0.035         +0.562         +0.028
+   Compact    shift  +26.568        +0.035         +26.518        +0.028
    ========== ====== ============== ============== ============== ==============
 
 The views' extraction is the flow's, and sign-off's is its own, with via
 resistance, so the two differ by up to 0.1 ns of setup and 12 ps of hold.
 Each hand-off netlist holds the antenna diodes that the DEF and SPEF hold
 (22 frozen, 24 ECO, 101 in the 140 MHz base and in A1, whose 78 unused
-spare diodes are counted among them, and 90 in B0), and the read-back,
-which fails on any netlist or parasitics warning, gave none at any of
-the five levels.
+spare diodes are counted among them, 90 in B0 and 87 in the compact),
+and the read-back, which fails on any netlist or parasitics warning, gave
+none at any of the six levels. The compact's figures are those of ``make
+compact-views-check`` on C10's layout, which R5 rebuilt with the same
+sums.
 On the netlists of release 1.0, which left the diodes out, it failed with
 154 warnings at the slow corner of the frozen views. The 140 MHz rows of
 release 1.1 (F5, without spares) were +0.612 and +0.054 ns in the
@@ -106,8 +112,9 @@ sign-off runs S8 and E4 were made, and R3 rebuilt them unchanged. The
 140 MHz base and A1 sums are those of R3, whose figures equal F9's and
 M2's; the sums of F9's and D7's own files were not written down before
 their build folder was lost. The B0 sums are those of R4, whose DEF sum
-equals that of B7's. ``make signoff`` prints the same ten sums at its
-end (``make sums``, by ``scripts/layout_sums.py``), so that a rebuild can
+equals that of B7's. The compact's are those of C10, on which K2 was
+made, and R5 rebuilt them unchanged, as it did the other ten.
+``make signoff`` prints the same twelve sums at its end (``make sums``, by ``scripts/layout_sums.py``), so that a rebuild can
 be compared with them. A GDS stream holds its time of writing in its
 library and cell headers, so a rebuilt GDS differs in those bytes alone,
 and the GDS sums are taken with those dates zeroed. The script fails on a
@@ -126,6 +133,8 @@ first 100,000 bytes of a frozen GDS).
    6fa1c9e81ded8843a951c4c33fa928a58161091d10a5e378e3eb0bae53c87152  A1 6_final.gds (dates left out)
    f58bb905dc1783784d8dcba21535117ec5f5bae23e36bfeaa4193d69ea916031  B0 6_final.def
    de2b0f4a077756eb4b7a4ae2ee71b97e8afb656eb8544036d3d2d2c60e6427b8  B0 6_final.gds (dates left out)
+   fc43ab5ba9d8be909c3fa956b04be70e026904e4bae8c84384e4b5b1f78e7770  compact 6_final.def
+   9db6d5d574c8944f0983aa50d5dbe1caf8c4095ca2f4e3ad23d9e78c7963220c  compact 6_final.gds (dates left out)
 
 The sums of release 1.0's layouts were 892594b6 (frozen DEF), ca4ccbe3
 (frozen GDS), e96946f0 (ECO DEF) and a1ea5938 (ECO GDS), and those of
