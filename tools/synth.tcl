@@ -15,6 +15,13 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
+# Macros of a derivative, where it has more
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+    foreach lib $::env(SYNTH_MACRO_LIBS) {
+        read_liberty $lib
+    }
+}
+
 # Wires from the technology, in place of the library's wire load model
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 

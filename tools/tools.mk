@@ -258,6 +258,77 @@ compact-flow-%: $(COMPACT_FLOW_RESULTS)/1_2_yosys.v $(COMPACT_FLOW_RESULTS)/1_2_
 	$(FLOW_COMPACT) $*
 
 # ======================================================================
+# Revision C0: the compact with its queues in single-port SRAM banks
+# ======================================================================
+
+# Patched copies of the A1 sources, made by c0-sources in eco/c0.mk. The
+# revision's design file names them under build/c0.
+C0_DIR             := $(BUILD)/c0
+C0_STAMP           := $(C0_DIR)/patched.sha256
+C0_REFERENCE_QUEUE := $(C0_DIR)/tb/dcu_shot_queue_ref.sv
+C0_DESIGN          := $(ROOT)/designs/dcu_compact_c0.json
+C0_FILES           := $(shell python3 -c "import json; print(' '.join(json.load(open('$(C0_DESIGN)'))['files']))")
+C0_RTL_FILES       := $(patsubst build/c0/%,$(C0_DIR)/%,$(C0_FILES))
+
+C0_SYNTH_DIR     := $(BUILD)/synth_c0
+C0_SYNTH_NETLIST := $(C0_SYNTH_DIR)/$(TOP).v
+C0_SYNTH_LOG     := $(C0_SYNTH_DIR)/synth.log
+
+# Liberty of the single-port queue macros, read after the released ones
+C0_MACRO_LIBS := $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+.PHONY: c0-synth c0-equiv
+c0-synth: $(C0_SYNTH_NETLIST)
+
+# The script, SDC, banned cells and uncertainty of the A1 netlist
+$(C0_SYNTH_NETLIST): $(C0_STAMP) $(SYNTH_SCRIPT) $(FAST_SYNTH_SDC) $(C0_DESIGN) $(FAST_KIT)/banned_cells.txt
+	mkdir -p $(C0_SYNTH_DIR)
+	rm -rf $(C0_SYNTH_DIR)/stages
+	cd $(ROOT) && \
+	SYNTH_DIR=$(C0_SYNTH_DIR) SYNTH_SDC=$(FAST_SYNTH_SDC) RTL_FILES="$(C0_RTL_FILES)" \
+	LAG_SECTIONS=$(LAG_SECTIONS) THREADS=$(THREADS) SYNTH_CORE_UNCERTAINTY=0.714 \
+	SYNTH_BANNED_FILE=$(FAST_KIT)/banned_cells.txt SYNTH_MACRO_LIBS="$(C0_MACRO_LIBS)" \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(C0_SYNTH_LOG) 2>&1 || { tail -40 $(C0_SYNTH_LOG); exit 1; }
+	grep -E 'FLOW-040|^cells|^area|^worst slack' $(C0_SYNTH_LOG)
+
+# The C0 netlist against the C0 RTL
+c0-equiv: $(C0_SYNTH_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(C0_SYNTH_NETLIST) EQUIV_STAGES=$(C0_SYNTH_DIR)/stages \
+		EQUIV_DIR=$(C0_SYNTH_DIR)/equiv RTL_FILES="$(C0_RTL_FILES)"
+
+# Layout of C0 in the compact slot, in variants of its own (C0_VARIANT)
+C0_VARIANT      ?= c0
+C0_FLOW_CONFIG  ?= $(ROOT)/flow/config_c0.mk
+C0_FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(C0_VARIANT)
+C0_FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/$(C0_VARIANT)
+C0_LEAD_SDC     := $(ROOT)/constraints/dcu_compact_c0_place.sdc
+
+FLOW_C0 = $(MAKE) -j 1 -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(C0_FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_NICKNAME=$(TOP) FLOW_VARIANT=$(C0_VARIANT) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(C0_SYNTH_NETLIST) FAST_KIT=$(FAST_KIT) \
+	RCX_RULES=$(FAST_KIT)/IHP_rcx_patterns.rules \
+	-o $(C0_FLOW_RESULTS)/1_2_yosys.v -o $(C0_FLOW_RESULTS)/1_2_yosys.sdc
+
+$(C0_FLOW_RESULTS)/1_2_yosys.v: $(C0_SYNTH_NETLIST)
+	mkdir -p $(@D)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(C0_FLOW_RESULTS)/1_synth.odb; }
+	touch $@
+
+# The placement constraints: the grade's, and the SRAM clock pins' lead
+$(C0_FLOW_RESULTS)/1_2_yosys.sdc: $(FAST_SYNTH_SDC) $(C0_LEAD_SDC)
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ && rm $@.new || { mv $@.new $@ && rm -f $(C0_FLOW_RESULTS)/1_synth.odb; }
+	touch $@
+
+# make c0-flow-place, c0-flow-finish ...
+c0-flow-%: $(C0_FLOW_RESULTS)/1_2_yosys.v $(C0_FLOW_RESULTS)/1_2_yosys.sdc $(FAST_KIT_FILES)
+	$(FLOW_C0) $*
+
+# ======================================================================
 # Simulation: Poppy
 # ======================================================================
 
