@@ -10,6 +10,7 @@ include tools/checks.mk
 include flow/views.mk
 include eco/eco.mk
 include eco/a1.mk
+include eco/c0.mk
 include eco/a1_eco.mk
 include eco/b0_region.mk
 include scripts/scan_shift/scan_shift.mk
@@ -34,7 +35,8 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
         a1-model-test a1-bench early-a1 spare-check signoff-a1-run a1-own-checks a1-layout-picture spare-picture \
         b0-place b0-floorplan-check early-b0 signoff-b0-run b0-own-checks b0-layout-picture \
         compact-place compact-floorplan-check early-compact compact-screen signoff-compact-run compact-own-checks \
-        compact-layout-picture gate-duty-check ci-steps ci-base
+        compact-layout-picture gate-duty-check ci-steps ci-base \
+        c0-bench c0-place c0-floorplan-check early-c0 c0-screen c0-own-checks signoff-c0-run c0-layout-picture
 
 all: place
 
@@ -152,6 +154,28 @@ compact-screen:
 	grep -E '^SCREEN|GRT-0096|^Total ' $(SCREEN_OUT)/screen.log
 	python3 scripts/channel_cut.py $(SCREEN_OUT)/route.guide $(SCREEN_OUT)/channel.txt
 
+# Revision C0: its RTL checks and benches on the patched copies, its
+# placement in the compact slot, floorplan check, constraints on that
+# placement and trial screen
+C0_PLACED_DEF := $(C0_FLOW_RESULTS)/3_3_place_gp.def
+C0_SCREEN      = SCREEN_VARIANT=$(C0_VARIANT) SCREEN_LEAD_SDC=$(C0_LEAD_SDC) SCREEN_LEAD_PINS=7
+
+c0-bench: c0-sources
+	$(SIGNOFF) run signoff/dcu_compact_c0.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/c0_ci
+
+c0-place: c0-flow-3_3_place_gp
+
+c0-floorplan-check: c0-place
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(C0_PLACED_DEF) FLOORPLAN_CONFIG=$(C0_FLOW_CONFIG) \
+		FLOORPLAN_LOG=$(BUILD)/check_floorplan_$(C0_VARIANT).log
+
+early-c0: c0-place
+	$(SIGNOFF) run signoff/dcu_compact_c0.toml -j $(SIGNOFF_JOBS) --early $(C0_PLACED_DEF) \
+		--out $(BUILD)/signoff/$(C0_VARIANT)_early
+
+c0-screen:
+	$(MAKE) compact-screen $(C0_SCREEN)
+
 # ======================================================================
 # Continuous integration
 # ======================================================================
@@ -165,7 +189,8 @@ ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS)
 
 ci-steps: model-test bench rate-sections ci-base early-eco early-fast fast-floorplan-check \
-          a1-model-test a1-bench early-a1 b0-floorplan-check early-b0 compact-floorplan-check early-compact
+          a1-model-test a1-bench early-a1 b0-floorplan-check early-b0 compact-floorplan-check early-compact \
+          c0-bench c0-floorplan-check early-c0
 
 # The steps on the 120 MHz placement, one after another once it stands
 ci-base: place
@@ -311,6 +336,24 @@ compact-own-checks: compact-flow-finish
 signoff-compact-run:
 	$(SIGNOFF) run signoff/dcu_compact.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Revision C0 takes every check of the compact, with its own floorplan
+# figures and macros.
+C0_CHECKS := $(BUILD)/checks/c0
+C0_OWN     = OWN_RESULTS=$(C0_FLOW_RESULTS) OWN_CONFIG=$(C0_FLOW_CONFIG) \
+             OWN_SDC=$(ROOT)/constraints/dcu_fast_b0_func.sdc OWN_CHECKS=$(C0_CHECKS) \
+             OWN_SIGNOFF=$(BUILD)/signoff/dcu_compact_c0 OWN_PARKED=1
+
+c0-own-checks: c0-flow-finish
+	mkdir -p $(C0_CHECKS)
+	$(MAKE) own-checks-run $(C0_OWN)
+	$(MAKE) kit-check KIT_CHECK_CONFIG=signoff/dcu_compact_c0.toml KIT_CHECK_LEVEL=dcu_compact_c0 \
+		KIT_CHECK_DEF=$(C0_FLOW_RESULTS)/6_final.def KIT_CHECK_LOGS=$(C0_FLOW_LOGS)
+	$(MAKE) spare-check SPARE_DEF=$(C0_FLOW_RESULTS)/6_final.def SPARE_REGIONS=1 \
+		SPARE_LOG=$(C0_CHECKS)/check_spares.log
+
+signoff-c0-run:
+	$(SIGNOFF) run signoff/dcu_compact_c0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 KIT_CHECK_CONFIG ?= signoff/dcu_fast.toml
 KIT_CHECK_LEVEL  ?= dcu_fast
 KIT_CHECK_DEF    ?= $(FAST_FLOW_RESULTS)/6_final.def
@@ -364,6 +407,10 @@ signoff: flow-finish
 	$(MAKE) compact-flow-finish
 	$(MAKE) signoff-compact-run
 	$(MAKE) compact-own-checks
+	$(MAKE) c0-sources c0-synth
+	$(MAKE) c0-flow-finish
+	$(MAKE) signoff-c0-run
+	$(MAKE) c0-own-checks
 	$(MAKE) handoff
 	$(MAKE) sums
 
@@ -375,10 +422,11 @@ LAYOUT_SUMS := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds \
                $(A1_RESULTS)/6_final.def $(A1_RESULTS)/6_final.gds
 B0_SUMS     := $(B0_FLOW_RESULTS)/6_final.def $(B0_FLOW_RESULTS)/6_final.gds
 COMPACT_SUMS := $(COMPACT_FLOW_RESULTS)/6_final.def $(COMPACT_FLOW_RESULTS)/6_final.gds
+C0_SUMS      := $(C0_FLOW_RESULTS)/6_final.def $(C0_FLOW_RESULTS)/6_final.gds
 
 # The GDS holds its time of writing, so its sum leaves the dates out.
 sums:
-	@cd $(ROOT) && python3 scripts/layout_sums.py $(patsubst $(ROOT)/%,%,$(LAYOUT_SUMS) $(B0_SUMS) $(COMPACT_SUMS))
+	@cd $(ROOT) && python3 scripts/layout_sums.py $(patsubst $(ROOT)/%,%,$(LAYOUT_SUMS) $(B0_SUMS) $(COMPACT_SUMS) $(C0_SUMS))
 
 # Pictures of the routed layouts for the README, drawn by OpenROAD and
 # cut to 64 colours to stay small
@@ -407,6 +455,9 @@ b0-layout-picture: $(B0_FLOW_RESULTS)/6_final.def
 
 compact-layout-picture: $(COMPACT_FLOW_RESULTS)/6_final.def
 	$(call layout_picture,$<,$(ROOT)/runs/layout_compact.png)
+
+c0-layout-picture: $(C0_FLOW_RESULTS)/6_final.def
+	$(call layout_picture,$<,$(ROOT)/runs/layout_c0.png)
 
 # Spare clusters (red) and the lag unit (blue) of the 140 MHz base
 PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -37,20 +37,35 @@ proc place_sram {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-set queue_width  [[$macro(in,lo) getMaster] getWidth]
-set queue_height [[$macro(in,lo) getMaster] getHeight]
 set bank_width   [[$macro(bank,0) getMaster] getWidth]
 set bank_height  [[$macro(bank,0) getMaster] getHeight]
 
-# Input queue: north edge, west end, pins facing south
-set y [expr {[$core yMax] - $queue_height}]
-place_sram $macro(in,lo) [$core xMin] $y R0
-place_sram $macro(in,hi) [expr {[$core xMin] + $queue_width + $queue_gap}] $y R0
+if {[info exists macro(in,lo)]} {
+  set queue_width  [[$macro(in,lo) getMaster] getWidth]
+  set queue_height [[$macro(in,lo) getMaster] getHeight]
 
-# Output queue: south edge, east end, pins facing north
-set x [expr {[$core xMax] - 2 * $queue_width - $queue_gap}]
-place_sram $macro(out,lo) $x [$core yMin] MX
-place_sram $macro(out,hi) [expr {$x + $queue_width + $queue_gap}] [$core yMin] MX
+  # Input queue: north edge, west end, pins facing south
+  set y [expr {[$core yMax] - $queue_height}]
+  place_sram $macro(in,lo) [$core xMin] $y R0
+  place_sram $macro(in,hi) [expr {[$core xMin] + $queue_width + $queue_gap}] $y R0
+
+  # Output queue: south edge, east end, pins facing north
+  set x [expr {[$core xMax] - 2 * $queue_width - $queue_gap}]
+  place_sram $macro(out,lo) $x [$core yMin] MX
+  place_sram $macro(out,hi) [expr {$x + $queue_width + $queue_gap}] [$core yMin] MX
+} else {
+  # Input queue banks side by side along the north edge from its west
+  # end, pins facing south
+  set queue_width [[$macro(in,0) getMaster] getWidth]
+  set y [expr {[$core yMax] - [[$macro(in,0) getMaster] getHeight]}]
+  place_sram $macro(in,0) [$core xMin] $y R0
+  place_sram $macro(in,1) [expr {[$core xMin] + $queue_width + $queue_gap}] $y R0
+
+  # Output queue in the south-east corner, pins facing north
+  set x [expr {[$core xMax] - [[$macro(out,0) getMaster] getWidth]}]
+  place_sram $macro(out,0) $x [$core yMin] MX
+}
+lassign [queue_keys [array get macro]] in_key out_key
 
 # Residual banks: a 2x2 cluster at the core's centre, bank {j[0], i[0]}
 # in row j[0] and column i[0]. Both rows face their pins into one channel.
@@ -68,8 +83,8 @@ place_sram $macro(bank,3) $east_x $upper_y R0
 # The cluster must clear both queues with their halos.
 set cluster_top    [expr {$upper_y + $bank_height + $keep_y}]
 set cluster_bottom [expr {$lower_y - $keep_y}]
-if {$cluster_top > [[$macro(in,lo) getBBox] yMin] - $keep_y ||
-    $cluster_bottom < [[$macro(out,lo) getBBox] yMax] + $keep_y} {
+if {$cluster_top > [[$macro($in_key) getBBox] yMin] - $keep_y ||
+    $cluster_bottom < [[$macro($out_key) getBBox] yMax] + $keep_y} {
   utl::error FLW 911 "Core too small: the residual cluster meets a queue's halo"
 }
 

@@ -59,9 +59,10 @@ foreach key [array names macro] {
 # queue's pin row stays open for its pin cells and the queue's logic.
 set cluster_west [expr {$west_x - $keep_x}]
 set cluster_east [expr {$east_x + $bank_width + $keep_x}]
+lassign [queue_keys [array get macro]] in_key out_key
 set corridors [list \
-  $cluster_top [expr {[[$macro(in,lo) getBBox] yMin] - $keep_y - $pin_band}] \
-  [expr {[[$macro(out,lo) getBBox] yMax] + $keep_y + $pin_band}] $cluster_bottom]
+  $cluster_top [expr {[[$macro($in_key) getBBox] yMin] - $keep_y - $pin_band}] \
+  [expr {[[$macro($out_key) getBBox] yMax] + $keep_y + $pin_band}] $cluster_bottom]
 # MACRO_CORRIDORS = 0 leaves them open to cells; no level sets it (the
 # compact's trials C3 to C6 did: runs/compact.rst).
 set corridors_blocked [expr {![info exists ::env(MACRO_CORRIDORS)] || $::env(MACRO_CORRIDORS)}]
@@ -69,6 +70,21 @@ foreach {bottom top} $corridors {
   if {$corridors_blocked && $top > $bottom} {
     set blockage [odb::dbBlockage_create $block $cluster_west $bottom $cluster_east $top]
     $blockage setSoft
+  }
+}
+
+# Where the output queue leaves the south edge west of it open (revision
+# C0's single macro), MACRO_SOUTH_CORRIDOR = 1 carries the lower
+# corridor's soft blockage down to the core's edge there, so that the
+# lag and settle logic does not stretch along that strip.
+if {[info exists ::env(MACRO_SOUTH_CORRIDOR)] && $::env(MACRO_SOUTH_CORRIDOR)} {
+  set strip_east [expr {min($cluster_east, [[$macro($out_key) getBBox] xMin] - $keep_x)}]
+  set strip_top  [expr {[[$macro($out_key) getBBox] yMax] + $keep_y + $pin_band}]
+  if {$strip_east > $cluster_west} {
+    set blockage [odb::dbBlockage_create $block $cluster_west [$core yMin] $strip_east $strip_top]
+    $blockage setSoft
+    puts [format "South corridor: soft blockage %.1f to %.1f um, up to %.1f um" \
+      [expr {double($cluster_west) / $dbu}] [expr {double($strip_east) / $dbu}] [expr {double($strip_top) / $dbu}]]
   }
 }
 
@@ -228,17 +244,24 @@ proc place_at_pins {macro rows cells} {
 # Bands beside each pin edge: half the channel for a bank, the open
 # band of the corridor for a queue
 set channel_middle [expr {($channel_bottom + $channel_top) / 2}]
-set in_edge  [expr {[[$macro(in,lo) getBBox] yMin] - $keep_y}]
-set out_edge [expr {[[$macro(out,lo) getBBox] yMax] + $keep_y}]
-set bands [list \
-  in,lo  $in_edge  [expr {$in_edge - $pin_band}] \
-  in,hi  $in_edge  [expr {$in_edge - $pin_band}] \
-  out,lo $out_edge [expr {$out_edge + $pin_band}] \
-  out,hi $out_edge [expr {$out_edge + $pin_band}] \
+set in_edge  [expr {[[$macro($in_key) getBBox] yMin] - $keep_y}]
+set out_edge [expr {[[$macro($out_key) getBBox] yMax] + $keep_y}]
+set bands {}
+foreach key {in,lo in,hi in,0 in,1} {
+  if {[info exists macro($key)]} {
+    lappend bands $key $in_edge [expr {$in_edge - $pin_band}]
+  }
+}
+foreach key {out,lo out,hi out,0} {
+  if {[info exists macro($key)]} {
+    lappend bands $key $out_edge [expr {$out_edge + $pin_band}]
+  }
+}
+lappend bands \
   bank,0 $channel_bottom $channel_middle \
   bank,1 $channel_bottom $channel_middle \
   bank,2 $channel_top    $channel_middle \
-  bank,3 $channel_top    $channel_middle]
+  bank,3 $channel_top    $channel_middle
 
 set placed {}
 foreach {key near far} $bands {

@@ -205,7 +205,17 @@ foreach inst [$block getInsts] {
   }
 }
 set found [expr {![catch {array set macro [find_srams]} message]}]
-check [expr {$found && [llength $macros] == 8}] "eight SRAMs, found by master and hierarchy [expr {$found ? {} : $message}]"
+# Revision C0 has seven SRAMs, its queues in single-port macros.
+set single_port [expr {$found && [info exists macro(in,0)]}]
+if {$single_port} {
+  check [expr {[llength $macros] == 7}] "seven SRAMs, found by master and hierarchy"
+  foreach {key want} {in,0 RM_IHPSG13_1P_256x64_c2_bm_bist in,1 RM_IHPSG13_1P_256x64_c2_bm_bist
+                      out,0 RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    check [expr {[[$macro($key) getMaster] getName] eq $want}] "[$macro($key) getName]: master $want"
+  }
+} else {
+  check [expr {$found && [llength $macros] == 8}] "eight SRAMs, found by master and hierarchy [expr {$found ? {} : $message}]"
+}
 
 # Edge of the macro that its signal pins face
 proc pin_side {inst} {
@@ -230,6 +240,7 @@ proc pin_side {inst} {
 }
 
 set expected {in,lo {R0 S} in,hi {R0 S} out,lo {MX N} out,hi {MX N}
+              in,0 {R0 S} in,1 {R0 S} out,0 {MX N}
               bank,0 {MX N} bank,1 {MX N} bank,2 {R0 S} bank,3 {R0 S}}
 foreach {key want} $expected {
   if {![info exists macro($key)]} {
@@ -246,13 +257,27 @@ foreach {key want} $expected {
   check [expr {$on_grid && $inside}] "[$inst getName]: inside the core, on the manufacturing grid"
 }
 
-if {[array size macro] == 8} {
-  set flush_north [expr {[[$macro(in,lo) getBBox] yMax] == [$core yMax] && [[$macro(in,hi) getBBox] yMax] == [$core yMax]}]
-  check [expr {$flush_north && [[$macro(in,lo) getBBox] xMin] == [$core xMin]}] \
-    "input queue flush with the north edge at its west end"
-  set flush_south [expr {[[$macro(out,lo) getBBox] yMin] == [$core yMin] && [[$macro(out,hi) getBBox] yMin] == [$core yMin]}]
-  check [expr {$flush_south && [[$macro(out,hi) getBBox] xMax] == [$core xMax]}] \
-    "output queue flush with the south edge at its east end"
+if {$single_port && [array size macro] == 7} {
+  # Both input banks side by side from the west end, one halo pair
+  # apart; the output macro in the south-east corner
+  set gap [expr {[[$macro(in,1) getBBox] xMin] - [[$macro(in,0) getBBox] xMax]}]
+  set flush_north [expr {[[$macro(in,0) getBBox] yMax] == [$core yMax] && [[$macro(in,1) getBBox] yMax] == [$core yMax]}]
+  check [expr {$flush_north && [[$macro(in,0) getBBox] xMin] == [$core xMin]}] \
+    "input queue banks flush with the north edge at its west end"
+  check [expr {abs($gap - 2 * round([lindex $settings(MACRO_PLACE_HALO) 0] * $dbu)) <= $grid}] \
+    [format "input banks %.2f um apart, two side halos" [expr {double($gap) / $dbu}]]
+  check [expr {[[$macro(out,0) getBBox] yMin] == [$core yMin] && [[$macro(out,0) getBBox] xMax] == [$core xMax]}] \
+    "output queue in the south-east corner"
+}
+if {[array size macro] == 8 || ($single_port && [array size macro] == 7)} {
+  if {!$single_port} {
+    set flush_north [expr {[[$macro(in,lo) getBBox] yMax] == [$core yMax] && [[$macro(in,hi) getBBox] yMax] == [$core yMax]}]
+    check [expr {$flush_north && [[$macro(in,lo) getBBox] xMin] == [$core xMin]}] \
+      "input queue flush with the north edge at its west end"
+    set flush_south [expr {[[$macro(out,lo) getBBox] yMin] == [$core yMin] && [[$macro(out,hi) getBBox] yMin] == [$core yMin]}]
+    check [expr {$flush_south && [[$macro(out,hi) getBBox] xMax] == [$core xMax]}] \
+      "output queue flush with the south edge at its east end"
+  }
 
   set cluster_x [expr {([[$macro(bank,0) getBBox] xMin] + [[$macro(bank,3) getBBox] xMax]) / 2.0}]
   set cluster_y [expr {([[$macro(bank,0) getBBox] yMin] + [[$macro(bank,3) getBBox] yMax]) / 2.0}]
@@ -368,7 +393,7 @@ if {[info exists settings(MACRO_CORRIDORS)] && !$settings(MACRO_CORRIDORS)} {
 
 # Residual channel: its DOUT capture flops inside, and otherwise only
 # cells on the banks' nets and tie cells.
-if {[array size macro] == 8} {
+if {[array size macro] == 8 || ($single_port && [array size macro] == 7)} {
   set channel_x1 [[$macro(bank,0) getBBox] xMin]
   set channel_x2 [[$macro(bank,1) getBBox] xMax]
   set channel_y1 [expr {[[$macro(bank,0) getBBox] yMax] + $halo_y}]

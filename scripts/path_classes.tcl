@@ -26,7 +26,8 @@ if {$check eq "max"} {
   lassign {fast_1p32V_m40C fast_1p32V_m55C} cell_corner sram_corner
 }
 read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+              RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
   read_liberty $sram_dir/lib/${sram}_$sram_corner.lib
 }
 read_db $db_file

@@ -21,7 +21,8 @@ if {[info exists ::env(CLASS_DEF)]} {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
-  foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+                RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
     read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram.lef
   }
   read_def $::env(CLASS_DEF)
@@ -165,7 +166,8 @@ if {$estimate} {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
   read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-  foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+                RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
     read_liberty $sram_lib/${sram}_typ_1p20V_25C.lib
   }
   source $::env(CLASS_SDC)

@@ -20,7 +20,8 @@ export TMPDIR   ?= /tmp
 LAYOUT_DB      ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 LAYOUT_NETLIST ?= $(CHECKS_DIR)/$(TOP)_layout.v
 
-SRAM_MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+               RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 KIT_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_LEFS  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -31,6 +32,8 @@ SRAM_MODELS ?= \
 	$(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 $(CHECKS_DIR)/$(TOP)_layout.v: $(LAYOUT_DB) $(LAYOUT_SCRIPTS)/write_netlist.tcl
