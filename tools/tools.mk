@@ -265,7 +265,7 @@ compact-flow-%: $(COMPACT_FLOW_RESULTS)/1_2_yosys.v $(COMPACT_FLOW_RESULTS)/1_2_
 # revision's design file names them under build/c0.
 C0_DIR             := $(BUILD)/c0
 C0_STAMP           := $(C0_DIR)/patched.sha256
-C0_REFERENCE_QUEUE := $(C0_DIR)/tb/dcu_shot_queue_ref.sv
+C0_REFERENCE_QUEUE := $(BUILD)/c0_reference/dcu_shot_queue_ref.sv
 C0_DESIGN          := $(ROOT)/designs/dcu_compact_c0.json
 C0_FILES           := $(shell python3 -c "import json; print(' '.join(json.load(open('$(C0_DESIGN)'))['files']))")
 C0_RTL_FILES       := $(patsubst build/c0/%,$(C0_DIR)/%,$(C0_FILES))
@@ -350,6 +350,27 @@ SIM_MODELS  ?= \
 sim:
 	cd $(ROOT) && $(SIM) sim $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) \
 		--top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
+
+# The queue bench of revision C0 on the C0 copy as it stands. It does not
+# remake the copy, so that a fault planted in it stays.
+C0_QUEUE_SEEDS ?= 1 2 3
+C0_QUEUE_DIR   ?= $(BUILD)/c0_queue_bench
+C0_QUEUE_FILES  = $(ROOT)/tb/models/sg13g2_slgcp_1.v \
+	$(addprefix $(C0_DIR)/rtl/,dcu_clock_gate.sv dcu_sram_1p_256x64.sv dcu_sram_1p_512x64.sv dcu_shot_queue.sv) \
+	$(A1_DIR)/rtl/dcu_sram_2p_512x32.sv $(C0_REFERENCE_QUEUE) $(ROOT)/tb/dcu_queue_tb.sv
+C0_QUEUE_MODELS = $(addprefix $(KIT_VERILOG)/sg13g2_sram/verilog/,RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+.PHONY: c0-queue-bench
+c0-queue-bench:
+	mkdir -p $(C0_QUEUE_DIR)
+	for seed in $(C0_QUEUE_SEEDS); do \
+		$(SIM) sim $(C0_QUEUE_FILES) $(addprefix -v ,$(C0_QUEUE_MODELS)) --top dcu_queue_tb --seed $$seed \
+			+seed=$$seed > $(C0_QUEUE_DIR)/seed$$seed.log 2>&1; status=$$?; \
+		grep -E 'BENCH (PASS|FAIL)' $(C0_QUEUE_DIR)/seed$$seed.log || tail -5 $(C0_QUEUE_DIR)/seed$$seed.log; \
+		test $$status -eq 0 || exit 1; \
+	done
 
 # Workload and latency runs at the section counts that the build does not
 # use. DCU_LAG_SECTIONS sets both the RTL top and the bench's reference.
