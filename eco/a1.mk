@@ -19,11 +19,12 @@ a1-sources: $(A1_STAMP)
 
 # The sums of every source and patch are taken on each call, and the file
 # is replaced only when they differ, so the copy is redone only after a
-# change of content.
+# change of content. Levels built side by side each take the sums in a
+# file of their own.
 $(A1_INPUTS): a1-check-inputs
 	mkdir -p $(@D)
-	cd $(ROOT) && { $(A1_LIST) | xargs sha256sum; $(if $(A1_PATCHES),sha256sum $(A1_PATCHES)); } > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	cd $(ROOT) && { $(A1_LIST) | xargs sha256sum; $(if $(A1_PATCHES),sha256sum $(A1_PATCHES)); } > $@.$$$$ && \
+		{ cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@; }
 
 # Patches must apply exactly: a hunk that needs fuzz is rejected, and a
 # reject stops the build with no stamp written.

@@ -17,12 +17,13 @@ C0_INPUTS  := $(C0_DIR)/inputs.sha256
 .PHONY: c0-sources c0-check-inputs
 c0-sources: $(C0_STAMP) $(C0_REFERENCE_QUEUE)
 
-# Sums of the A1 copy and the patches, replaced only when they differ
+# Sums of the A1 copy and the patches, replaced only when they differ,
+# each call in a file of its own
 $(C0_INPUTS): c0-check-inputs a1-sources
 	mkdir -p $(@D)
 	cd $(A1_DIR) && { find $(C0_COPIED) -type f ! -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum; \
-		$(if $(C0_PATCHES),sha256sum $(C0_PATCHES)); } > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+		$(if $(C0_PATCHES),sha256sum $(C0_PATCHES)); } > $@.$$$$ && \
+		{ cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@; }
 
 # Patches must apply exactly, with no fuzz.
 $(C0_STAMP): $(C0_INPUTS)
@@ -35,7 +36,8 @@ $(C0_STAMP): $(C0_INPUTS)
 	done
 	cp $< $@
 
-# The released queue under a name of its own, for the queue bench
+# The released queue under a name of its own, for the queue bench,
+# outside the folders that the copy replaces
 $(C0_REFERENCE_QUEUE): $(C0_STAMP)
 	mkdir -p $(@D)
 	sed 's/^module dcu_shot_queue\b/module dcu_shot_queue_ref/' $(A1_DIR)/rtl/dcu_shot_queue.sv > $@

@@ -154,6 +154,30 @@ top      = "dcu_reset_release_tb"
 files    = ["tb/models/sg13g2_slgcp_1.v", "build/c0/tb/dcu_reset_release_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
 
+# The queue's own bench: C0's queue in both configurations beside the
+# released one (Design Specification, section 12.3). The released queue's
+# wrapper and two-port macro are not in C0's design, so they are listed.
+[[extra_bench]]
+top      = "dcu_queue_tb"
+files    = ["tb/models/sg13g2_slgcp_1.v", "build/a1/rtl/dcu_sram_2p_512x32.sv",
+            "build/c0_reference/dcu_shot_queue_ref.sv",
+            "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v",
+            "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+            "tb/dcu_queue_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+
+# A write that takes the bank's port from a read must fail the queue
+# bench. The patch's paths are those of the C0 copy.
+[[fault]]
+name    = "c0_queue_write_priority"
+build   = "patch -d build/c0 -p1 --fuzz=0 < tests/cases/c0_queue_write_priority.patch"
+command = "make c0-queue-bench"
+says    = "BENCH FAIL"
+
 # ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
