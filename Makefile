@@ -384,35 +384,85 @@ signoff-eco-run:
 signoff-fast-run:
 	$(SIGNOFF) run signoff/dcu_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# The kit-update ECO starts from the frozen routed database.
-signoff: flow-finish
+# A release run builds every layout first, LAYOUT_JOBS at a time at
+# THREADS threads each, then signs off the seven levels LEVEL_JOBS at a
+# time at LEVEL_SIGNOFF_JOBS jobs each, with each level's own checks after
+# its run, and last the hand-off views and the sums. Every level's layout
+# is built before any sign-off starts, since the frozen start of one level
+# is the routed layout of another. The sources of every netlist are made
+# first, one step at a time, so that no two levels make them at once.
+LAYOUT_JOBS        ?= 3
+LEVEL_JOBS         ?= 3
+LEVEL_SIGNOFF_JOBS ?= 5
+
+SIGNOFF_LAYOUTS := layout-base layout-fast layout-b0 layout-compact layout-c0
+SIGNOFF_LEVELS  := level-dcu_compact_c0 level-dcu_fast_a1 level-dcu_compact level-dcu_fast_b0 \
+                   level-dcu_fast level-dcu_eco level-dcu
+
+.PHONY: signoff-sources $(SIGNOFF_LAYOUTS) $(SIGNOFF_LEVELS)
+
+signoff:
+	$(MAKE) signoff-sources
+	$(MAKE) -j $(LAYOUT_JOBS) --output-sync=target $(SIGNOFF_LAYOUTS)
+	$(MAKE) -j $(LEVEL_JOBS) --output-sync=target $(SIGNOFF_LEVELS) SIGNOFF_JOBS=$(LEVEL_SIGNOFF_JOBS)
+	$(MAKE) handoff
+	$(MAKE) sums
+
+signoff-sources:
+	$(MAKE) synth fast-synth fast-kit
+	$(MAKE) a1-sources a1-synth
+	$(MAKE) c0-sources c0-synth
+
+# Layouts: the kit-update ECO starts from the frozen routed database, and
+# revision A1 from the routed 140 MHz base.
+layout-base:
+	$(MAKE) flow-finish
+	$(MAKE) eco
+
+layout-fast:
+	$(MAKE) fast-flow-finish
+	$(MAKE) a1-eco
+
+layout-b0:
+	$(MAKE) b0-flow-finish
+
+layout-compact:
+	$(MAKE) compact-flow-finish
+
+layout-c0:
+	$(MAKE) c0-flow-finish
+
+# Levels: each sign-off run and its own checks
+level-dcu:
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
-	$(MAKE) eco
+
+level-dcu_eco:
 	$(MAKE) signoff-eco-run
 	$(MAKE) eco-checks
 	$(MAKE) insertion OWN_RESULTS=$(BUILD)/eco/results OWN_SIGNOFF=$(BUILD)/signoff/dcu_eco \
 		OWN_CHECKS=$(BUILD)/checks/eco
-	$(MAKE) fast-flow-finish
+
+level-dcu_fast:
 	$(MAKE) signoff-fast-run
 	$(MAKE) fast-own-checks
-	$(MAKE) a1-sources a1-synth
-	$(MAKE) a1-eco
+
+level-dcu_fast_a1:
 	$(MAKE) signoff-a1-run
 	$(MAKE) a1-own-checks
 	$(MAKE) gate-duty-check
-	$(MAKE) b0-flow-finish
+
+level-dcu_fast_b0:
 	$(MAKE) signoff-b0-run
 	$(MAKE) b0-own-checks
-	$(MAKE) compact-flow-finish
+
+level-dcu_compact:
 	$(MAKE) signoff-compact-run
 	$(MAKE) compact-own-checks
-	$(MAKE) c0-sources c0-synth
-	$(MAKE) c0-flow-finish
+
+level-dcu_compact_c0:
 	$(MAKE) signoff-c0-run
 	$(MAKE) c0-own-checks
-	$(MAKE) handoff
-	$(MAKE) sums
 
 # Sums of the frozen, ECO, 140 MHz and A1 layouts, to compare a rebuild
 # with the signed-off ones in runs/handoff.rst
