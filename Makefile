@@ -181,16 +181,18 @@ c0-screen:
 # ======================================================================
 
 # Independent levels run side by side, each step once, at pinned thread
-# counts: CI_JOBS steps at a time, each with CI_THREADS threads.
-CI_JOBS    ?= 3
+# counts: CI_JOBS steps at a time, each with CI_THREADS threads. The three
+# RTL sign-off runs (bench, coverage, mutants) are the longest steps and
+# start first.
+CI_JOBS    ?= 4
 CI_THREADS ?= 4
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS)
 
-ci-steps: model-test bench rate-sections ci-base early-eco early-fast fast-floorplan-check \
-          a1-model-test a1-bench early-a1 b0-floorplan-check early-b0 compact-floorplan-check early-compact \
-          c0-bench c0-floorplan-check early-c0
+ci-steps: bench a1-bench c0-bench model-test a1-model-test rate-sections ci-base early-eco early-fast \
+          fast-floorplan-check early-a1 b0-floorplan-check early-b0 compact-floorplan-check early-compact \
+          c0-floorplan-check early-c0
 
 # The steps on the 120 MHz placement, one after another once it stands
 ci-base: place
