@@ -242,6 +242,52 @@ foreach centre $settle_centres {
 }
 set centres [concat $settle_centres [cover logic_bins $candidates $reach_logic]]
 
+# The macros' pin cells under the soft blockages are left to the nearest
+# cluster outside, but the spare check allows them 500 um at most. Where
+# the corridors beside a channel are blocked too (revision C0), a channel
+# cell can lie farther than that from every cluster, so the channel bins
+# beyond reach_channel of every centre so far get clusters of their own.
+set reach_channel 480
+set soft_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend soft_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set channel_bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach soft $soft_boxes {
+    lassign $soft x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set c [expr {int(($x - [$core xMin]) / $bin)}]
+      set r [expr {int(($y - [$core yMin]) / $bin)}]
+      set bx [expr {[$core xMin] + ($c + 0.5) * $bin}]
+      set by [expr {[$core yMin] + ($r + 0.5) * $bin}]
+      set nearest 1e12
+      foreach centre $centres {
+        lassign $centre cx cy
+        set nearest [expr {min($nearest, hypot($bx - $cx, $by - $cy))}]
+      }
+      if {$nearest > $reach_channel * $dbu} {
+        dict incr channel_bins $c,$r
+      }
+      break
+    }
+  }
+}
+if {[dict size $channel_bins] > 0} {
+  set channel_centres [cover channel_bins $candidates $reach_channel]
+  puts "Spare cells: [llength $channel_centres] clusters for channel cells beyond $reach_channel um"
+  set centres [concat $centres $channel_centres]
+}
+
 # Kind of each cluster, by the share of lag unit cells in its reach
 set lag_count 0
 set clusters {}
