@@ -36,7 +36,8 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
         b0-place b0-floorplan-check early-b0 signoff-b0-run b0-own-checks b0-layout-picture \
         compact-place compact-floorplan-check early-compact compact-screen signoff-compact-run compact-own-checks \
         compact-layout-picture gate-duty-check ci-steps ci-base \
-        c0-bench c0-place c0-floorplan-check early-c0 c0-screen c0-own-checks signoff-c0-run c0-layout-picture
+        c0-bench c0-place c0-floorplan-check early-c0 c0-screen c0-own-checks signoff-c0-run c0-layout-picture \
+        c0-straps-check
 
 all: place
 
@@ -352,6 +353,13 @@ c0-own-checks: c0-flow-finish
 		KIT_CHECK_DEF=$(C0_FLOW_RESULTS)/6_final.def KIT_CHECK_LOGS=$(C0_FLOW_LOGS)
 	$(MAKE) spare-check SPARE_DEF=$(C0_FLOW_RESULTS)/6_final.def SPARE_REGIONS=1 \
 		SPARE_LOG=$(C0_CHECKS)/check_spares.log
+	$(MAKE) c0-straps-check
+
+# C0's TopMetal1 straps at the compact's places and widths
+c0-straps-check:
+	mkdir -p $(C0_CHECKS)
+	python3 scripts/check_straps.py $(COMPACT_FLOW_RESULTS)/6_final.def $(C0_FLOW_RESULTS)/6_final.def \
+		--layer TopMetal1 > $(C0_CHECKS)/check_straps.log; status=$$?; cat $(C0_CHECKS)/check_straps.log; exit $$status
 
 signoff-c0-run:
 	$(SIGNOFF) run signoff/dcu_compact_c0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -29,6 +29,21 @@ dcu_compact,setup_slack_ns,0.562001
 dcu_compact,synth_cells,48697
 dcu_compact,timed_endpoints,34473
 dcu_compact,wire_length_um,3.30195e+06
+dcu_compact_c0,bench_cycles_per_shot,4
+dcu_compact_c0,bench_empty_latency_cycles,24
+dcu_compact_c0,cell_area_um2,1.00529e+06
+dcu_compact_c0,core_area_um2,2.52105e+06
+dcu_compact_c0,die_area_um2,2.6108e+06
+dcu_compact_c0,excepted_endpoints,8142
+dcu_compact_c0,exceptions,17
+dcu_compact_c0,hold_slack_ns,0.109409
+dcu_compact_c0,max_delays_ns,63.81
+dcu_compact_c0,period_ns,7.143
+dcu_compact_c0,power_mw,17.6589
+dcu_compact_c0,setup_slack_ns,0.413026
+dcu_compact_c0,synth_cells,49517
+dcu_compact_c0,timed_endpoints,35357
+dcu_compact_c0,wire_length_um,3.61273e+06
 dcu_eco,bench_cycles_per_shot,4
 dcu_eco,bench_empty_latency_cycles,24
 dcu_eco,cell_area_um2,959057

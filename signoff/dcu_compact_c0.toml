@@ -39,12 +39,14 @@ rcx  = "build/kit_fast/IHP_rcx_patterns.rules"
 # Compact slot
 # ----------------------------------------------------------------------
 
-# C0 is a drop-in for the compact: the same ports, pin shapes, pin order,
-# outline and TopMetal1 straps as its routed layout.
+# C0 is a drop-in for the compact: the same ports, pin shapes, pin order
+# and outline as its routed layout. The TopMetal1 straps are compared by
+# the own strap check (make c0-straps-check), since the grid's TopVia1
+# arrays under them follow the rows, which follow the macros, and a
+# layer hold here counts those vias too.
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/echinus_dcu/compact/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1"]
 reason = "revision C0 takes the compact's slot: the chip's pins and supply grid land on it as on the compact"
 
 # ----------------------------------------------------------------------
@@ -71,6 +73,11 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Not in C0: the frozen start (the routed compact) places it, and the
+# comparison reads its LEF.
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------
 # Scan
