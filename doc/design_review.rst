@@ -695,3 +695,69 @@ the derivative does about each.
        at 65.35% starting utilization.
      - The floorplan check of ``dcu_compact`` (core in whole sites and
        rows, 1.4:1) and the outline goals of its limits
+
+8 Review of revision C0
+=======================
+
+Section 14 of the plan (revision C0 of the compact, its queues in
+single-port macros) was read against the requirements, the rest of the
+plan and the released queue and top RTL. The released read scheduling was
+traced through back-to-back input, an empty and a full queue, the output
+side after a stall, core resets and scan shift with the hold rule added.
+The macro areas, pin counts, energies per shot, macro positions,
+corridors, pin clearances, area left to cells and starting utilization
+were recomputed. The findings DR-37 to DR-39 are listed below with what
+the revision does about each.
+
+.. list-table:: Revision C0 plan review
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-37
+     - A shot into an empty block is accepted at edge A, pushed into bank
+       0 at A+1, read at A+2 and captured at A+3. A head register fed
+       through the bank multiplexer loads only at A+4, so the issue moves
+       to A+5, the loop entry to A+16 and the offer to A+25, where the
+       interface gives A+24, and the locked bench fails with "not offered
+       at edge".
+     - Serious
+     - Each bank's capture flops are the head register, loaded at the
+       capture edge as in the released queue, with a bank-select flop
+       loaded at the same edge; the multiplexer sits behind them on the
+       head word (Design Specification, section 12.2).
+     - The locked A1 bench on C0's RTL and netlists (24 cycles of
+       latency, 4.0 cycles per shot) and the queue's lockstep bench
+   * - DR-38
+     - From an empty queue under back-to-back input, the first shot
+       accepted at edge 1, writes come at every edge from 2 and reads at
+       3 and 5, so edges 2 to 5 hold six accesses, and at edge 5 the read
+       of word 1 meets the write of word 3 in bank 1. A bench or power
+       estimate built on one read in four cycles undercounts.
+     - Minor
+     - The specification states that reads of a queue are at least two
+       edges apart, once in four in steady traffic, and that four edges
+       can hold six accesses. The hold argument uses only the two-edge
+       spacing (section 12.2).
+     - The queue's own bench, whose traffic includes back-to-back input
+       from an empty queue, and its assertions on the held write
+   * - DR-39
+     - The top instantiates ``dcu_shot_queue`` twice with the same ports
+       and no parameter, a lockstep bench cannot hold the released and C0
+       queues under one name, the insertion and lead check reads only the
+       released masters' LEF and Liberty, and the flow's SRAM query stops
+       with "No SRAM found for in,lo".
+     - Minor
+     - The queue takes a parameter ``BANKS`` (2 for the input queue, 1
+       for the output queue), set by the top in C0's patch. The bench's
+       reference is the released queue renamed ``dcu_shot_queue_ref`` by
+       ``make c0-sources``. The SRAM query (``flow/sram_macros.tcl``)
+       finds C0's seven macros under keys of their own and the released
+       eight as before, and the own checks read the LEF and Liberty of
+       all four masters.
+     - C0's placement, floorplan check and early run in CI, its own
+       checks in ``make signoff``, and the twelve released layout sums

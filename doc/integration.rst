@@ -309,3 +309,54 @@ were open. The compact has 6 spare flop regions (67 flops from 53
 clusters), against B0's 8, since the smaller core needs fewer clusters
 to reach every logic cell within 150 um. They are parked and opened as
 in B0 (section 8).
+
+10 Revision C0 of the compact
+=============================
+
+Revision C0 (level ``dcu_compact_c0``) is a drop-in for the compact
+derivative. Its outline, pins, pin shapes, pin order and TopMetal1 straps
+are those of the compact (section 9), and sign-off holds them against the
+routed compact layout, so the chip's pins, wiring and supply grid land on
+it unchanged. The function, ports and constraints by mode are those of
+revision A1 and the compact, cycle for cycle. Every mask below TopMetal1
+differs from the compact's. Its views are in ``build/views_c0/``.
+
+Memories. C0 has seven SRAM macros instead of eight, so the chip's memory
+test must take the list below. Every macro's BIST inputs are tied
+inactive (A_BIST_EN low) and its bit masks high, as in the other levels,
+so the macros are tested through the block's function only.
+
+.. table:: SRAM macros of revision C0
+
+   ================================================ =============================== =====================
+   Instance                                         Macro                           Holds
+   ================================================ =============================== =====================
+   ``u_in_queue.g_banks.u_bank0.u_macro``           RM_IHPSG13_1P_256x64_c2_bm_bist input queue, even words
+   ``u_in_queue.g_banks.u_bank1.u_macro``           RM_IHPSG13_1P_256x64_c2_bm_bist input queue, odd words
+   ``u_out_queue.g_single.u_ram.u_macro``           RM_IHPSG13_1P_512x64_c2_bm_bist output queue
+   ``u_residual.u_bank0.u_macro`` to ``u_bank3``    RM_IHPSG13_1P_512x32_c2_bm_bist residual map banks
+   ================================================ =============================== =====================
+
+Clocks. The clock tree is built anew, so the chip must take C0's clock
+arrivals from the table below (``make insertion`` on C0's layout with the
+parasitics of its sign-off run K3), not the compact's.
+
+.. table:: Clock insertion delay of revision C0 (ns)
+
+   ========== ======= ======== ======= ======= ==================
+   Clock      Corner  Minimum  Mean    Maximum Register mean
+   ========== ======= ======== ======= ======= ==================
+   core_clk   slow    0.511    1.981   2.534   2.013
+   core_clk   fast    0.223    0.850   1.089   0.864
+   hclk       slow    0.242    0.767   0.852   0.783
+   hclk       fast    0.097    0.320   0.359   0.326
+   ========== ======= ======== ======= ======= ==================
+
+The figures include the parked spare flops, timed as if their regions
+were open. C0 has 7 spare flop regions (71 flops from 54 clusters). They
+are parked and opened as in B0 (section 8).
+
+Power. C0 draws 17.66 mW on the bench workload at the typical corner
+(run K3), against 17.38 mW for the compact, 2.58 mW of it in the SRAM
+macros (compact: 2.04 mW). The static IR drop with ideal supplies on the
+TopMetal1 straps is 0.05%.

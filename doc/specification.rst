@@ -700,3 +700,193 @@ the slow corner by path class (the lag loop, the jump length, the queue
 gate enables and the macro read paths) against B0's placement read the
 same way (``make compact-screen``), each class within 0.15 ns of B0's.
 The trials are recorded in ``runs/compact.rst``.
+
+12 Revision C0 of the compact
+=============================
+
+12.1 Function and memories
+--------------------------
+
+Revision C0 (level ``dcu_compact_c0``) is the compact derivative with its
+two shot queues built from the kit's single-port macros, for the same
+slot of the second chip. Its outline, ports, pin shapes, pin order and
+TopMetal1 straps are those of the routed compact layout, so that the chip
+takes it as a drop-in for ``dcu_compact``, and sign-off holds them
+(``[frozen]`` keeps ``ports``, ``pins``, ``pin_order`` and ``outline``
+against the routed compact DEF and holds the TopMetal1 layer). The
+function is that of A1, and the ports behave exactly as A1's, cycle for
+cycle, so the Interface Specification does not change and the locked A1
+bench judges C0 as it stands. The RTL is A1's with the patch
+``eco/c0/rtl.patch`` applied to a copy (``make c0-sources``): the queue
+module, two macro wrappers and the top's two queue instances, which now
+take a parameter. The released sources are not changed.
+
+.. table:: SRAM macros of revision C0
+
+   ============================================ =============================== ================= ===========================
+   Instance                                     Macro                           Size (um)         Use
+   ============================================ =============================== ================= ===========================
+   ``u_in_queue.g_banks.u_bank0``, ``u_bank1``  RM_IHPSG13_1P_256x64_c2_bm_bist 784.48 x 118.78   Input queue, even and odd
+                                                                                                  addresses
+   ``u_out_queue.g_single.u_ram``               RM_IHPSG13_1P_512x64_c2_bm_bist 784.48 x 191.34   Output queue
+   ``u_residual.u_bank0`` to ``u_bank3``        RM_IHPSG13_1P_512x32_c2_bm_bist 416.64 x 191.34   Residual banks, unchanged
+   ============================================ =============================== ================= ===========================
+
+The seven macros take 655,343 um² against 921,480 um² for the compact's
+eight. Each wrapper ties the bit masks high, the BIST inputs inactive and
+A_DLY high, as the released wrappers do, and drives A_REN as the
+complement of A_WEN, so a write leaves the macro's output unchanged.
+
+12.2 Queue rule
+---------------
+
+The queue keeps the released read scheduling. A word is read only when
+the head register is free at the capture edge, and a read sets
+``read_pending`` for one cycle, so reads of one queue are at least two
+edges apart. The input queue is written at most once a cycle. In steady
+traffic its head empties once in four cycles at issue, but from an empty
+queue under back-to-back input the first two reads come two edges apart,
+so four edges can hold six accesses: writes at edges 2 to 5 and reads at
+3 and 5 after a first shot accepted at edge 1. These do not fit one port,
+so the input queue's words alternate between two banks by the lowest
+address bit, and each bank holds 256 words. The output queue is written
+at most once in four cycles, since shots leave the lag loop at that
+rate, and read at most once in two, so one macro serves it.
+
+The ports of each bank are shared as follows:
+
+* A read always takes its bank's port, so the read timing, the head
+  register and every port cycle stay as released.
+* A write that meets a read of the same bank at the same edge is held in
+  one register of the queue (word, queue address and bank) and written
+  at the next edge.
+* A core reset clears the held write with the pointers.
+
+One held write per queue suffices, and no read meets a held word:
+
+* Input queue. Consecutive words alternate banks, so the writes of one
+  bank are at least two edges apart, and reads are at least two edges
+  apart. A write held at edge r finds its bank free at r + 1, since the
+  read at r blocks a read at r + 1, and the next write to that bank comes
+  at r + 2 at the earliest. A new write at r + 1 goes to the other bank.
+* Output queue. Writes are at least four edges apart and reads at least
+  two, so the macro is free at r + 1 and no other write comes then.
+* A conflict at edge r means a read at r, which sets ``read_pending``, so
+  the next read comes at r + 2, after the held write has landed. As in
+  the released queue, a read never hits the word being written, because
+  the pointers count a word as stored only after its write edge and the
+  users keep at most 512 shots in the queue and its head.
+
+Each bank's output is captured with no logic in front of the flops, as in
+the released queue. These capture flops are the head register: they are
+loaded at the capture edge, and a bank-select flop is loaded at the same
+edge with the bank of the word read. The multiplexer behind them drives
+the head word, a full-cycle path of up to about 800 um to the registers
+that take the word at issue. A head register behind the multiplexer would
+load one edge later and move the issue, the lag loop entry and the offer
+at the output one edge later too, which the interface does not allow.
+
+The macro clocks are gated early for SRAM hold, so each bank's gate
+enable comes from a register, set one cycle ahead of every access of its
+bank:
+
+* a push, from ``push_next`` and the bank that the write pointer will
+  point to after this edge;
+* a held write, from the push in the cycle of its conflict, which is known
+  then;
+* a read, from a word stored or being pushed and the read pointer's bank,
+  which cannot move in the cycle before a read, because a read in that
+  cycle would block it.
+
+The capture flops of each bank have their own gates, enabled by
+``read_pending`` and the bank of the word read, and the held write's
+register has a gate enabled at its conflict.
+
+12.3 Verification
+-----------------
+
+The locked A1 bench, with the reset release bench, runs on C0's RTL and on
+every C0 netlist with the rate and latency figures of A1 (4.0 cycles per
+shot, 24 cycles of latency from an empty block). The queue's own bench
+(``tb/dcu_queue_tb.sv``) runs the released queue, under the name
+``dcu_shot_queue_ref`` (a renamed copy made by ``make c0-sources``), and
+C0's queue in both configurations on the same random traffic at the
+users' limits, and compares their ports at every edge. It asserts that a
+held write is never overwritten, that it lands at the next edge, that no
+read returns a word whose write is still held and that no queue holds
+more than 512 words. Sign-off plants a broken arbitration in a copy of
+the queue (``tests/cases/c0_queue_write_priority.patch``) and requires the
+bench to fail on it.
+
+12.4 Floorplan
+--------------
+
+The compact's data flow stays. The input queue's two banks stand side by
+side along the north edge from its west end in R0 with their pins facing
+south, one pair of side halos apart (x 0 to 1,608.96 um, y 1,223.12 to
+1,341.90 um in core coordinates). The output queue's macro stands in the
+south-east corner in MX with its pins facing north (x 1,094.24 to
+1,878.72 um, y 0 to 191.34 um). Its halo ends at 211.34 um, below the
+shot output pins (239.8 to 294.4 um on the east edge), so the output
+register sits at the pins and above the pin row. The residual cluster,
+its 140 um channel and its 20 um halos are unchanged at the centre.
+
+Every signal pin of the new macros lies on one edge, on Metal2: 346 pins
+on the 1P_256x64 and 348 on the 1P_512x64, in 777.6 um, with at most 15
+in any 10 um (the kit's LEF). That is the density of the residual banks'
+pin rows, so the derivation of section 11.2 holds, and the halos are
+20 um on every side of every macro, none on a side at the core's edge.
+
+.. table:: Floorplan of revision C0 (core coordinates)
+
+   ====================================== ======================
+   Item                                   Figure
+   ====================================== ======================
+   Core                                   1878.72 x 1341.90 um
+   Macros                                 655,343 um²
+   Halos outside the macros               163,299 um²
+   Residual channel between its halos     87,328 um²
+   Area left to standard cells            1.615 mm²
+   B7's placed cells over it              62%
+   Corridor, input banks to cluster       250.8 um
+   Corridor, cluster to output macro      178.3 um
+   Synthesized cells (C0 netlist)         742,359 um²
+   Starting utilization                   55.44%
+   ====================================== ======================
+
+The compact left 1.325 mm² to cells (75% for B7's cells). The C0
+netlist has 49,524 cells, 819 more than A1's, for the held write
+registers, the second set of capture flops of the input queue and the
+bank multiplexers (16,564 um² more cell area).
+
+The corridors between the queues and the cluster keep their soft
+placement blockages with a 40 um band open along each queue's pin row.
+The single output macro leaves the south edge open from the host pins'
+stretch to its halo, where the compact's output pair stood. In trial D1
+the lag and settle logic stretched along that strip, and the lag loop's
+worst placed path started 400 um from its logic. The lower corridor's
+soft blockage is therefore carried down to the core's edge west of the
+output macro's halo (``MACRO_SOUTH_CORRIDOR``), as recorded in
+``runs/c0.rst``. Soft blockages are counted as left to cells, since
+cells may be placed there once the rest is full.
+
+The outline, the pins and the TopMetal1 straps stay as the compact's
+(section 11.3), since the chip's pins, wiring and supply grid are laid
+for the compact's slot and C0 must drop into it. The area that the
+smaller macros free is left to the cells, which start at 55.4% of the
+core instead of 65.35%.
+
+12.5 Placement constraints and clock tree
+-----------------------------------------
+
+The seven SRAM clock pins carry the planned lead of 0.7 ns as a clock
+latency before the tree is built (``constraints/dcu_compact_c0_place.sdc``),
+as for the compact, and the clock repair takes it off. A trial is judged
+at global route as in section 11.4, against the compact's placed figures
+of trial C10 (``make c0-screen``), each class within 0.15 ns or better.
+The clock tree is built as for B0 and the compact: each macro's gate is
+fed from the nearest point of the trunk by a branch of its own, and the
+output macro's gate, about 1,021 um from the trunk's centre tap, takes
+a longer branch than the compact's output pair did. The gate duties of
+``flow/gate_duty.tsv`` name the A1 gates; C0's queue gates are not in
+the table and are copied at the normal span.

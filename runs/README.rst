@@ -75,6 +75,10 @@ The runs that decided something are listed below, each with its record.
    C8  global route, cmp  -14.52     n/a      n/a       2,711    n/a n/a     n/a        compact.rst
    C9  GDS, compact       +0.52      0.00     +0.08     14       0   0       n/a        compact.rst
    C10 GDS, compact       +0.52      0.00     +0.07     18       0   0       1,903,303  compact.rst
+   D1  GDS, C0 trial      +0.69      0.00     n/a       0        0   0       n/a        c0.rst
+   D2  global route, C0   -0.954     n/a      n/a       2        n/a n/a     n/a        c0.rst
+   D3  GDS, C0 trial      +0.44      0.00     n/a       1        0   0       n/a        c0.rst
+   D4  GDS, C0            +0.55      0.00     n/a       3        0   0       1,660,637  c0.rst
    === ================== ========== ======== ========= ======== === ======= ========== ================
 
 Runs C1 to C10 are the floorplan trials of the compact derivative in the
@@ -86,6 +90,13 @@ is that of the flow's global route after the clock tree (B7's was 18 on
 the same count). C7's DRC column counts the router's 28 markers on
 TopVia1 at the core's top rail, which C9 removed; C10 is the compact's
 layout.
+
+Runs D1 to D4 are the floorplan trials of revision C0 in the compact's
+slot (``c0.rst``). D1's GDS row is the flow's own figures of a build at
+eight threads, which the release build does not use; D1's and D3's
+overflow columns give the screen's overflow at global route, D2's row
+stops there, and D4's gives the flow's global route after the clock
+tree. D4 is C0's layout.
 
 Runs F6 to F9 rebuild the 140 MHz grade with spare cells, and F9 is the
 base of release 1.2. Runs B1 to B7 are the trials of revision B0, each
@@ -194,60 +205,61 @@ command's own extraction.
 
 .. table:: Sign-off runs
 
-   ====== =========== ============ ========== ========= ======= ==== ======= ================
-   Run    Level       Layout       Setup (ns) Hold (ns) Verdict DRC  Minutes Record
-   ====== =========== ============ ========== ========= ======= ==== ======= ================
-   S1     dcu         02ca72c      +0.460     +0.077    FAIL    0    26.7    signoff_1.rst
-   S2     dcu         a425d5f      +0.803     +0.070    PASS    0    23.1    signoff_2.rst
-   S3     dcu         c605399      +0.343     +0.069    PASS    0    25.4    signoff_2.rst
-   E1     dcu_eco     ECO of S3    +0.098     +0.117    PASS    0    27.9    eco.rst
-   S4     dcu         c605399      +0.343     +0.069    PASS    0    22.2    signoff_2.rst
-   S5     dcu         run 12       +0.645     +0.050    FAIL    0    24.6    installed_cells.rst
-   S6     dcu         afeaa87      +0.689     +0.030    FAIL    0    24.4    signoff_3.rst
-   E2     dcu_eco     ECO of S6    +0.761     +0.076    FAIL    0    25.9    eco.rst
-   R1     dcu         147484a      +0.689     +0.030    PASS    0    57.3    this file
-   R1     dcu_eco     ECO of R1    +0.761     +0.076    PASS    0    57.3    this file
-   F1     dcu_fast    run F1       +0.099     +0.066    timing  n/a  2.7     fast_grade.rst
-   S7     dcu         run 14       +0.514     +0.089    FAIL    0    23.5    signoff_4.rst
-   F3     dcu_fast    run F3       +0.538     +0.062    stopped n/a  n/a     fast_grade.rst
-   S8     dcu         run 15       +0.356     +0.077    FAIL    0    23.1    signoff_4.rst
-   E4     dcu_eco     ECO of S8    +0.318     +0.082    FAIL    0    22.0    eco.rst
-   F4     dcu_fast    run F4       +0.440     +0.009    FAIL    0    22.5    fast_grade.rst
-   F5     dcu_fast    run F5       +0.651     +0.042    FAIL    0    23.9    fast_grade.rst
-   R2     dcu         4a35c2d      +0.356     +0.077    PASS    0    47.0    this file
-   R2     dcu_eco     ECO of R2    +0.318     +0.082    PASS    0    47.0    this file
-   R2     dcu_fast    4a35c2d      +0.651     +0.042    PASS    0    47.0    this file
-   F7     dcu_fast    run F7       +0.553     +0.050    stopped n/a  n/a     spares.rst
-   F9     dcu_fast    run F9       +0.497     +0.118    FAIL    0    29.7    spares.rst
-   M1     dcu_fast_a1 run D6       n/a        n/a       stopped n/a  n/a     a1.rst
-   M2     dcu_fast_a1 run D7       +0.499     +0.118    FAIL    0    28.7    a1.rst
-   R3     dcu         e1f26e5      +0.356     +0.077    PASS    0    70.0    this file
-   R3     dcu_eco     ECO of R3    +0.318     +0.082    PASS    0    70.0    this file
-   R3     dcu_fast    e1f26e5      +0.497     +0.118    PASS    0    70.0    this file
-   R3     dcu_fast_a1 A1 of R3     +0.499     +0.118    PASS    0    70.0    this file
-   B1     dcu_fast_b0 run B1       +0.312     +0.101    timing  n/a  n/a     power.rst
-   B4     dcu_fast_b0 run B4       +0.339     +0.066    timing  n/a  n/a     power.rst
-   B5     dcu_fast_b0 run B5       +0.391     +0.080    timing  n/a  n/a     power.rst
-   B6     dcu_fast_b0 run B6       +0.390     +0.114    timing  n/a  n/a     power.rst
-   B7a    dcu_fast_b0 run B7       n/a        n/a       stopped n/a  n/a     power.rst
-   B7b    dcu_fast_b0 run B7       +0.345     +0.080    timing  n/a  7.0     power.rst
-   B8     dcu_fast_b0 run B8       +0.345     +0.080    timing  n/a  9.7     power.rst
-   O1     dcu_fast_b0 region open  +0.345     +0.080    timing  n/a  n/a     power.rst
-   B7c    dcu_fast_b0 run B7       +0.345     +0.080    FAIL    0    48.0    power.rst
-   R4     dcu         7c6ebe1      +0.356     +0.077    PASS    0    140.7   this file
-   R4     dcu_eco     ECO of R4    +0.318     +0.082    PASS    0    140.7   this file
-   R4     dcu_fast    7c6ebe1      +0.497     +0.118    PASS    0    140.7   this file
-   R4     dcu_fast_a1 A1 of R4     +0.499     +0.118    PASS    0    140.7   this file
-   R4     dcu_fast_b0 7c6ebe1      +0.345     +0.080    PASS    0    140.7   this file
-   K1     dcu_compact run C9       +0.484     +0.007    FAIL    0    57      compact.rst
-   K2     dcu_compact run C10      +0.562     +0.028    PASS    0    58      compact.rst
-   R5     dcu         dd05470      +0.356     +0.077    PASS    0    203.1   this file
-   R5     dcu_eco     ECO of R5    +0.318     +0.082    PASS    0    203.1   this file
-   R5     dcu_fast    dd05470      +0.497     +0.118    PASS    0    203.1   this file
-   R5     dcu_fast_a1 A1 of R5     +0.499     +0.118    PASS    0    203.1   this file
-   R5     dcu_fast_b0 dd05470      +0.345     +0.080    PASS    0    203.1   this file
-   R5     dcu_compact dd05470      +0.562     +0.028    PASS    0    203.1   this file
-   ====== =========== ============ ========== ========= ======= ==== ======= ================
+   ====== ============== ============ ========== ========= ======= ==== ======= ================
+   Run    Level          Layout       Setup (ns) Hold (ns) Verdict DRC  Minutes Record
+   ====== ============== ============ ========== ========= ======= ==== ======= ================
+   S1     dcu            02ca72c      +0.460     +0.077    FAIL    0    26.7    signoff_1.rst
+   S2     dcu            a425d5f      +0.803     +0.070    PASS    0    23.1    signoff_2.rst
+   S3     dcu            c605399      +0.343     +0.069    PASS    0    25.4    signoff_2.rst
+   E1     dcu_eco        ECO of S3    +0.098     +0.117    PASS    0    27.9    eco.rst
+   S4     dcu            c605399      +0.343     +0.069    PASS    0    22.2    signoff_2.rst
+   S5     dcu            run 12       +0.645     +0.050    FAIL    0    24.6    installed_cells.rst
+   S6     dcu            afeaa87      +0.689     +0.030    FAIL    0    24.4    signoff_3.rst
+   E2     dcu_eco        ECO of S6    +0.761     +0.076    FAIL    0    25.9    eco.rst
+   R1     dcu            147484a      +0.689     +0.030    PASS    0    57.3    this file
+   R1     dcu_eco        ECO of R1    +0.761     +0.076    PASS    0    57.3    this file
+   F1     dcu_fast       run F1       +0.099     +0.066    timing  n/a  2.7     fast_grade.rst
+   S7     dcu            run 14       +0.514     +0.089    FAIL    0    23.5    signoff_4.rst
+   F3     dcu_fast       run F3       +0.538     +0.062    stopped n/a  n/a     fast_grade.rst
+   S8     dcu            run 15       +0.356     +0.077    FAIL    0    23.1    signoff_4.rst
+   E4     dcu_eco        ECO of S8    +0.318     +0.082    FAIL    0    22.0    eco.rst
+   F4     dcu_fast       run F4       +0.440     +0.009    FAIL    0    22.5    fast_grade.rst
+   F5     dcu_fast       run F5       +0.651     +0.042    FAIL    0    23.9    fast_grade.rst
+   R2     dcu            4a35c2d      +0.356     +0.077    PASS    0    47.0    this file
+   R2     dcu_eco        ECO of R2    +0.318     +0.082    PASS    0    47.0    this file
+   R2     dcu_fast       4a35c2d      +0.651     +0.042    PASS    0    47.0    this file
+   F7     dcu_fast       run F7       +0.553     +0.050    stopped n/a  n/a     spares.rst
+   F9     dcu_fast       run F9       +0.497     +0.118    FAIL    0    29.7    spares.rst
+   M1     dcu_fast_a1    run D6       n/a        n/a       stopped n/a  n/a     a1.rst
+   M2     dcu_fast_a1    run D7       +0.499     +0.118    FAIL    0    28.7    a1.rst
+   R3     dcu            e1f26e5      +0.356     +0.077    PASS    0    70.0    this file
+   R3     dcu_eco        ECO of R3    +0.318     +0.082    PASS    0    70.0    this file
+   R3     dcu_fast       e1f26e5      +0.497     +0.118    PASS    0    70.0    this file
+   R3     dcu_fast_a1    A1 of R3     +0.499     +0.118    PASS    0    70.0    this file
+   B1     dcu_fast_b0    run B1       +0.312     +0.101    timing  n/a  n/a     power.rst
+   B4     dcu_fast_b0    run B4       +0.339     +0.066    timing  n/a  n/a     power.rst
+   B5     dcu_fast_b0    run B5       +0.391     +0.080    timing  n/a  n/a     power.rst
+   B6     dcu_fast_b0    run B6       +0.390     +0.114    timing  n/a  n/a     power.rst
+   B7a    dcu_fast_b0    run B7       n/a        n/a       stopped n/a  n/a     power.rst
+   B7b    dcu_fast_b0    run B7       +0.345     +0.080    timing  n/a  7.0     power.rst
+   B8     dcu_fast_b0    run B8       +0.345     +0.080    timing  n/a  9.7     power.rst
+   O1     dcu_fast_b0    region open  +0.345     +0.080    timing  n/a  n/a     power.rst
+   B7c    dcu_fast_b0    run B7       +0.345     +0.080    FAIL    0    48.0    power.rst
+   R4     dcu            7c6ebe1      +0.356     +0.077    PASS    0    140.7   this file
+   R4     dcu_eco        ECO of R4    +0.318     +0.082    PASS    0    140.7   this file
+   R4     dcu_fast       7c6ebe1      +0.497     +0.118    PASS    0    140.7   this file
+   R4     dcu_fast_a1    A1 of R4     +0.499     +0.118    PASS    0    140.7   this file
+   R4     dcu_fast_b0    7c6ebe1      +0.345     +0.080    PASS    0    140.7   this file
+   K1     dcu_compact    run C9       +0.484     +0.007    FAIL    0    57      compact.rst
+   K2     dcu_compact    run C10      +0.562     +0.028    PASS    0    58      compact.rst
+   R5     dcu            dd05470      +0.356     +0.077    PASS    0    203.1   this file
+   R5     dcu_eco        ECO of R5    +0.318     +0.082    PASS    0    203.1   this file
+   R5     dcu_fast       dd05470      +0.497     +0.118    PASS    0    203.1   this file
+   R5     dcu_fast_a1    A1 of R5     +0.499     +0.118    PASS    0    203.1   this file
+   R5     dcu_fast_b0    dd05470      +0.345     +0.080    PASS    0    203.1   this file
+   R5     dcu_compact    dd05470      +0.562     +0.028    PASS    0    203.1   this file
+   K3     dcu_compact_c0 run D4       +0.413     +0.109    FAIL    n/a  23.4    c0.rst
+   ====== ============== ============ ========== ========= ======= ==== ======= ================
 
 R5 is the release run of 1.4: one ``make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_JOBS=12`` on a clean checkout of dd05470, exit 0 after 12,186 s
@@ -255,6 +267,13 @@ SIGNOFF_JOBS=12`` on a clean checkout of dd05470, exit 0 after 12,186 s
 machine for 15 minutes). Every record passed, so each level's figures
 equal those of ``signoff.csv`` to its six digits, and the twelve layout
 sums equal those of ``handoff.rst``.
+
+K3 is the sign-off run of C0's layout (trial D4) with ``--record``,
+which wrote C0's rows of ``signoff.csv``. It ran every group but DRC,
+which the release run makes, and failed ``frozen`` on the TopMetal1
+layer hold, which ``c0.rst`` (section 3) explains; the frozen table of
+C0 keeps ports, pins, pin order and outline since, and an own strap check
+holds the TopMetal1 straps.
 
 K1 and K2 are the whole sign-off runs of the compact's routed trials C9
 and C10 (``-D variant=``); K2 wrote the compact's rows of
@@ -405,7 +424,7 @@ The four 120 MHz sums equal those of 1.1 (DR-22). The sums of F9's and
 D7's layouts were not written down before their build folder was lost,
 so the 140 MHz and A1 sums of R3 are the ones that ``handoff.rst`` now
 holds, and a rebuild is compared with them. The own checks gave the
-figures of the README's tables (insertion 2.495 and 1.060 ns at the
+figures of the datasheet's tables (insertion 2.495 and 1.060 ns at the
 base, 2.497 and 1.060 ns at A1; SRAM lead 1.035 to 1.295 ns; the eight
 chains flushed, 880 or 881 core flops and 103 on the host clock; every
 control output known after reset; spare reach 148.0 um, 459.1 um in the
