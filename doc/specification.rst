@@ -885,8 +885,16 @@ as for the compact, and the clock repair takes it off. A trial is judged
 at global route as in section 11.4, against the compact's placed figures
 of trial C10 (``make c0-screen``), each class within 0.15 ns or better.
 The clock tree is built as for B0 and the compact: each macro's gate is
-fed from the nearest point of the trunk by a branch of its own, and the
-output macro's gate, about 1,021 um from the trunk's centre tap, takes
-a longer branch than the compact's output pair did. The gate duties of
+fed from the nearest point of the trunk by a branch of its own. The
+output macro's gate, in the south-east corner, takes the longest branch,
+and its lead is the smallest of the seven (0.802 ns at the slow corner,
+run K3, against the 0.7 ns required). The gate duties of
 ``flow/gate_duty.tsv`` name the A1 gates; C0's queue gates are not in
 the table and are copied at the normal span.
+
+Spare clusters are placed as for B0 (section 9.1). With the corridors
+beside the residual cluster blocked down to the core's edge, no cluster
+stood within 500 um of the middle of the residual channel, so clusters
+are added for channel cells that lie beyond 480 um of every cluster
+chosen for the logic: one in C0, and none in the released levels, whose
+channel cells lie within 460 um.
