@@ -1,5 +1,5 @@
 .. ======================================================================
-.. handoff.rst    Hand-off views of the six layouts
+.. handoff.rst    Hand-off views of the seven layouts
 .. ======================================================================
 
 ==============
@@ -10,9 +10,9 @@ Hand-off views
 ``build/views``, those of the kit-update ECO into ``build/views_eco``,
 those of the 140 MHz base into ``build/views_fast``, those of revision
 A1 into ``build/views_a1``, those of revision B0 into
-``build/views_b0`` and those of the compact derivative into
-``build/views_compact`` (Integration Notes, section 1), then reads each
-mode's SDC back. The compact's views read the spare regions' constraints
+``build/views_b0``, those of the compact derivative into
+``build/views_compact`` and those of revision C0 into ``build/views_c0``
+(Integration Notes, section 1), then reads each mode's SDC back. The compact's views read the spare regions' constraints
 ahead of each mode's, as B0's do.
 
 1 Constraints standing alone
@@ -88,6 +88,8 @@ session of its own with that corner's libraries alone.
    B0         shift  +26.791        +0.100         +26.725        +0.080
    Compact    func   +0.533         +0.035         +0.562         +0.028
    Compact    shift  +26.568        +0.035         +26.518        +0.028
+   C0         func   +0.383         +0.103         +0.413         +0.109
+   C0         shift  +26.905        +0.103         +26.905        +0.109
    ========== ====== ============== ============== ============== ==============
 
 The views' extraction is the flow's, and sign-off's is its own, with via
@@ -98,7 +100,8 @@ spare diodes are counted among them, 90 in B0 and 87 in the compact),
 and the read-back, which fails on any netlist or parasitics warning, gave
 none at any of the six levels. The compact's figures are those of ``make
 compact-views-check`` on C10's layout, which R5 rebuilt with the same
-sums.
+sums. C0's are those of ``make c0-views-check`` on D4's layout, on which
+K3 was made (99 antenna diodes, no warning).
 On the netlists of release 1.0, which left the diodes out, it failed with
 154 warnings at the slow corner of the frozen views. The 140 MHz rows of
 release 1.1 (F5, without spares) were +0.612 and +0.054 ns in the
@@ -113,8 +116,9 @@ sign-off runs S8 and E4 were made, and R3 rebuilt them unchanged. The
 M2's; the sums of F9's and D7's own files were not written down before
 their build folder was lost. The B0 sums are those of R4, whose DEF sum
 equals that of B7's. The compact's are those of C10, on which K2 was
-made, and R5 rebuilt them unchanged, as it did the other ten.
-``make signoff`` prints the same twelve sums at its end (``make sums``, by ``scripts/layout_sums.py``), so that a rebuild can
+made, and R5 rebuilt them unchanged, as it did the other ten. C0's are
+those of D4, on which K3 was made.
+``make signoff`` prints the same fourteen sums at its end (``make sums``, by ``scripts/layout_sums.py``), so that a rebuild can
 be compared with them. A GDS stream holds its time of writing in its
 library and cell headers, so a rebuilt GDS differs in those bytes alone,
 and the GDS sums are taken with those dates zeroed. The script fails on a
@@ -135,6 +139,8 @@ first 100,000 bytes of a frozen GDS).
    de2b0f4a077756eb4b7a4ae2ee71b97e8afb656eb8544036d3d2d2c60e6427b8  B0 6_final.gds (dates left out)
    fc43ab5ba9d8be909c3fa956b04be70e026904e4bae8c84384e4b5b1f78e7770  compact 6_final.def
    9db6d5d574c8944f0983aa50d5dbe1caf8c4095ca2f4e3ad23d9e78c7963220c  compact 6_final.gds (dates left out)
+   7b46bc7b5ef1484ce0622103f3c3ce6818334061287fd6232cc2fb465559450c  C0 6_final.def
+   2e0d99508f1a706da4867562f172ebcd54158c951ffd6b83e2577144606d2779  C0 6_final.gds (dates left out)
 
 The sums of release 1.0's layouts were 892594b6 (frozen DEF), ca4ccbe3
 (frozen GDS), e96946f0 (ECO DEF) and a1ea5938 (ECO GDS), and those of
