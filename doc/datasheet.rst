@@ -498,8 +498,13 @@ and scan check on that placement and the sign-off command's early check
 on its DEF. For the compact derivative it places the A1 netlist in the
 compact slot, runs the floorplan and scan check on that placement with
 the compact's own figures, and the sign-off command's early check on its
-DEF. Independent steps run side by side, three at a time at four threads
-each (``CI_JOBS``, ``CI_THREADS``), and no step runs twice.
+DEF. For revision C0 it builds the patched sources and runs the lock,
+design, bench, coverage and mutant checks on the C0 RTL, with the A1
+bench and the queue bench, places the C0 netlist in the compact slot, and
+runs the floorplan and scan check with C0's figures and the early check
+on its DEF. Independent steps run side by side, four at a time at four
+threads each (``CI_JOBS``, ``CI_THREADS``), the three RTL sign-off runs
+first, and no step runs twice.
 
 The measured times of ``.ci/run`` on a clean checkout with an empty HOME
 are given below.
@@ -509,6 +514,8 @@ are given below.
    ============ ================ =========================================
    Checkout     Time (s)         Conditions
    ============ ================ =========================================
+   0d9b552      1,609 (26.8 min) beside release run R6, at the lowest
+                                 priority (``nice -n 19``)
    b8f44bd      933 (15.6 min)   beside release run R5
    6a6264a      904              beside a whole sign-off run
    release 1.3  1,369 to 1,495   steps one after another
@@ -517,7 +524,13 @@ are given below.
 9.2 Sign-off build
 ------------------
 
-``make signoff`` builds the 120 MHz layout to GDS, runs its whole sign-off
+``make signoff`` first makes the sources and netlists of every level,
+one step at a time, then builds the seven layouts three at a time at
+four threads each (``LAYOUT_JOBS``), and then runs the seven sign-off
+runs, each followed by its level's own checks, three at a time at five
+jobs each (``LEVEL_JOBS``, ``LEVEL_SIGNOFF_JOBS``). Every layout stands
+before any sign-off starts, since the frozen start of one level is the
+routed layout of another. In all it builds the 120 MHz layout to GDS, runs its whole sign-off
 and the own checks on it, runs the kit-update ECO with its sign-off and
 checks, builds the 140 MHz base with its spares, its sign-off and own
 checks (those of the 120 MHz grade, the kit update's banned cells and
@@ -528,15 +541,18 @@ revision B0 to GDS with its sign-off and own checks (those of the base,
 with the spare regions and the parked flops), checks the gate duties on
 the A1 bench against ``flow/gate_duty.tsv``, builds the compact
 derivative to GDS with its sign-off and own checks (those of B0, with the
-compact's floorplan figures), writes the hand-off views of all six
+compact's floorplan figures), builds revision C0 to GDS with its
+sign-off and own checks (those of the compact, with C0's floorplan
+figures and the strap check), writes the hand-off views of all seven
 layouts and reads their constraints back (``make handoff``), and prints
-the sums of the six layouts. ``make signoff SIGNOFF_FLAGS=--release``
+the sums of the seven layouts. ``make signoff SIGNOFF_FLAGS=--release``
 runs every level at the release bars. The layout runs at a fixed thread
 count, so a rebuild gives the same layouts.
 
 ``make compact-screen`` judges a placed floorplan trial of the compact
 at global route (overflow, the channel's nets, setup by path class), and
-with ``SCREEN_VARIANT=b0`` gives B0's figures. ``make b0-region-eco``
+with ``SCREEN_VARIANT=b0`` gives B0's figures; ``make c0-screen`` does
+the same for a trial of C0 (``C0_VARIANT``). ``make b0-region-eco``
 runs the dry run that opens one spare region of B0 in metal, and it is
 not part of the release.
 
