@@ -72,8 +72,24 @@ sections 6 to 10).
    1.2     e1f26e5 R3          4      70.0
    1.3     7c6ebe1 R4          5      140.7
    1.4     dd05470 R5          6      203.1
-   1.5     to come to come     7      to come
+   1.5     0d9b552 R6          7      154.8
    ======= ======= =========== ====== =======
+
+Release 1.5 is commit 0d9b552. It added revision C0 of the compact
+(``dcu_compact_c0``, section 8) to the six levels of release 1.4, which
+stayed as released. The release run R6, one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of 0d9b552 with an empty
+build folder, built the layouts three at a time at four threads and ran
+the seven levels three at a time at five jobs each, and ended with exit 0
+after 154.8 minutes (a CI run shared the machine for 27 of them): SIGNOFF
+PASS at ``dcu`` (30 checks), ``dcu_eco``, ``dcu_fast``, ``dcu_fast_a1``,
+``dcu_fast_b0``, ``dcu_compact`` (31 each) and ``dcu_compact_c0`` (32),
+every record passing, every own check passing, the hand-off views of all
+seven layouts built and read back, the twelve released sums equal to
+those of 1.4 and C0's equal to those of D4. At the release bars 29 of 30
+mutants were caught at every level, the survivor being
+``u_core_reset_sync.stage1`` as in 1.3 and 1.4 (section 10.7), and
+C0's queue bench caught the planted write-priority fault.
 
 Release 1.4 is commit dd05470. It added the compact derivative
 (``dcu_compact``, section 7) to the five levels of release 1.3, which

@@ -259,6 +259,13 @@ command's own extraction.
    R5     dcu_fast_b0    dd05470      +0.345     +0.080    PASS    0    203.1   this file
    R5     dcu_compact    dd05470      +0.562     +0.028    PASS    0    203.1   this file
    K3     dcu_compact_c0 run D4       +0.413     +0.109    FAIL    n/a  23.4    c0.rst
+   R6     dcu            0d9b552      +0.356     +0.077    PASS    0    154.8   this file
+   R6     dcu_eco        ECO of R6    +0.318     +0.082    PASS    0    154.8   this file
+   R6     dcu_fast       0d9b552      +0.497     +0.118    PASS    0    154.8   this file
+   R6     dcu_fast_a1    A1 of R6     +0.499     +0.118    PASS    0    154.8   this file
+   R6     dcu_fast_b0    0d9b552      +0.345     +0.080    PASS    0    154.8   this file
+   R6     dcu_compact    0d9b552      +0.562     +0.028    PASS    0    154.8   this file
+   R6     dcu_compact_c0 0d9b552      +0.413     +0.109    PASS    0    154.8   this file
    ====== ============== ============ ========== ========= ======= ==== ======= ================
 
 R5 is the release run of 1.4: one ``make signoff SIGNOFF_FLAGS=--release
@@ -267,6 +274,12 @@ SIGNOFF_JOBS=12`` on a clean checkout of dd05470, exit 0 after 12,186 s
 machine for 15 minutes). Every record passed, so each level's figures
 equal those of ``signoff.csv`` to its six digits, and the twelve layout
 sums equal those of ``handoff.rst``.
+
+R6 is the release run of 1.5: one ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of 0d9b552, exit 0 after 9,286 s, with the layouts
+three at a time at four threads and the seven levels three at a time at
+five jobs each (a CI run shared the machine for 27 minutes). Every record
+passed, and the fourteen layout sums equal those of ``handoff.rst``.
 
 K3 is the sign-off run of C0's layout (trial D4) with ``--record``,
 which wrote C0's rows of ``signoff.csv``. It ran every group but DRC,

@@ -194,3 +194,12 @@ read path from ``u_regfile.cfg_addr[2]`` to
 The worst hold path at the fast corner is now a port path,
 ``shot_in_data[44]`` to ``input_word[44]`` (+0.109 ns); the compact's,
 from ``ahb_hwdata[14]``, is no longer the worst.
+
+The release run R6 rebuilt D4 from a clean checkout of 0d9b552 with the
+same sums (``7b46bc7b`` DEF, ``2e0d9950`` GDS, dates left out) and signed
+it off at the release bars: SIGNOFF PASS with 32 checks, DRC and LVS
+clean, the frozen ports, pins, pin order and outline held, the record
+equal to K3's, 29 of 30 mutants caught (the survivor is the reset
+synchronizer's first stage, as at every level) and the planted
+write-priority fault caught by the queue bench. Every own check of C0
+passed on R6's parasitics, the strap check among them.
