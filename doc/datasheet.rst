@@ -530,6 +530,7 @@ are given below.
    ============ ================ =========================================
    Checkout     Time (s)         Conditions
    ============ ================ =========================================
+   7a4f853      1,019 (17.0 min) the machine to itself
    0d9b552      1,609 (26.8 min) beside release run R6, at the lowest
                                  priority (``nice -n 19``)
    b8f44bd      933 (15.6 min)   beside release run R5
