@@ -329,6 +329,73 @@ c0-flow-%: $(C0_FLOW_RESULTS)/1_2_yosys.v $(C0_FLOW_RESULTS)/1_2_yosys.sdc $(FAS
 	$(FLOW_C0) $*
 
 # ======================================================================
+# Revision C1: C0 with the queue bypass and the residual node reuse
+# ======================================================================
+
+# Patched copies of the A1 sources (C0's patch, then C1's), made by
+# c1-sources in eco/c1.mk. The revision's design file names them under
+# build/c1.
+C1_DIR                := $(BUILD)/c1
+C1_STAMP              := $(C1_DIR)/patched.sha256
+C1_REFERENCE_RESIDUAL := $(BUILD)/c1_reference/dcu_residual_ref.sv
+C1_DESIGN             := $(ROOT)/designs/dcu_compact_c1.json
+C1_FILES              := $(shell python3 -c "import json; print(' '.join(json.load(open('$(C1_DESIGN)'))['files']))")
+C1_RTL_FILES          := $(patsubst build/c1/%,$(C1_DIR)/%,$(C1_FILES))
+
+C1_SYNTH_DIR     := $(BUILD)/synth_c1
+C1_SYNTH_NETLIST := $(C1_SYNTH_DIR)/$(TOP).v
+C1_SYNTH_LOG     := $(C1_SYNTH_DIR)/synth.log
+
+.PHONY: c1-synth c1-equiv
+c1-synth: $(C1_SYNTH_NETLIST)
+
+# The script, SDC, banned cells, uncertainty and macro views of C0
+$(C1_SYNTH_NETLIST): $(C1_STAMP) $(SYNTH_SCRIPT) $(FAST_SYNTH_SDC) $(C1_DESIGN) $(FAST_KIT)/banned_cells.txt
+	mkdir -p $(C1_SYNTH_DIR)
+	rm -rf $(C1_SYNTH_DIR)/stages
+	cd $(ROOT) && \
+	SYNTH_DIR=$(C1_SYNTH_DIR) SYNTH_SDC=$(FAST_SYNTH_SDC) RTL_FILES="$(C1_RTL_FILES)" \
+	LAG_SECTIONS=$(LAG_SECTIONS) THREADS=$(THREADS) SYNTH_CORE_UNCERTAINTY=0.714 \
+	SYNTH_BANNED_FILE=$(FAST_KIT)/banned_cells.txt SYNTH_MACRO_LIBS="$(C0_MACRO_LIBS)" \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(C1_SYNTH_LOG) 2>&1 || { tail -40 $(C1_SYNTH_LOG); exit 1; }
+	grep -E 'FLOW-040|^cells|^area|^worst slack' $(C1_SYNTH_LOG)
+
+# The C1 netlist against the C1 RTL
+c1-equiv: $(C1_SYNTH_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(C1_SYNTH_NETLIST) EQUIV_STAGES=$(C1_SYNTH_DIR)/stages \
+		EQUIV_DIR=$(C1_SYNTH_DIR)/equiv RTL_FILES="$(C1_RTL_FILES)"
+
+# Layout of C1 on C0's floorplan, in variants of its own (C1_VARIANT)
+C1_VARIANT      ?= c1
+C1_FLOW_CONFIG  ?= $(ROOT)/flow/config_c1.mk
+C1_FLOW_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(C1_VARIANT)
+C1_FLOW_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/$(C1_VARIANT)
+
+FLOW_C1 = $(MAKE) -j 1 -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(C1_FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	DESIGN_NICKNAME=$(TOP) FLOW_VARIANT=$(C1_VARIANT) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(C1_SYNTH_NETLIST) FAST_KIT=$(FAST_KIT) \
+	RCX_RULES=$(FAST_KIT)/IHP_rcx_patterns.rules \
+	-o $(C1_FLOW_RESULTS)/1_2_yosys.v -o $(C1_FLOW_RESULTS)/1_2_yosys.sdc
+
+$(C1_FLOW_RESULTS)/1_2_yosys.v: $(C1_SYNTH_NETLIST)
+	mkdir -p $(@D)
+	cmp -s $< $@ || { cp $< $@ && rm -f $(C1_FLOW_RESULTS)/1_synth.odb; }
+	touch $@
+
+# The placement constraints: the grade's, and C0's SRAM clock pins' lead
+$(C1_FLOW_RESULTS)/1_2_yosys.sdc: $(FAST_SYNTH_SDC) $(C0_LEAD_SDC)
+	mkdir -p $(@D)
+	cat $^ > $@.new
+	cmp -s $@.new $@ && rm $@.new || { mv $@.new $@ && rm -f $(C1_FLOW_RESULTS)/1_synth.odb; }
+	touch $@
+
+# make c1-flow-place, c1-flow-finish ...
+c1-flow-%: $(C1_FLOW_RESULTS)/1_2_yosys.v $(C1_FLOW_RESULTS)/1_2_yosys.sdc $(FAST_KIT_FILES)
+	$(FLOW_C1) $*
+
+# ======================================================================
 # Simulation: Poppy
 # ======================================================================
 
@@ -371,6 +438,34 @@ c0-queue-bench:
 		grep -E 'BENCH (PASS|FAIL)' $(C0_QUEUE_DIR)/seed$$seed.log || tail -5 $(C0_QUEUE_DIR)/seed$$seed.log; \
 		test $$status -eq 0 || exit 1; \
 	done
+
+# The window of the workload run for the power at the sustained rate: the
+# bench's workload built and seeded as the sign-off power check runs it,
+# with a probe bound into the bench that prints the times of the 200th
+# shot taken and the last.
+WINDOW_DESIGN ?= $(ROOT)/design.json
+WINDOW_DIR    ?= $(BUILD)/window/base
+WINDOW_SEED   ?= 1
+WINDOW_LIST    = python3 -c "import json, sys; d = json.load(open('$(WINDOW_DESIGN)')); \
+                 print(' '.join(d['files'] + d['bench']['files']) if sys.argv[1] == 'files' else \
+                 d['clocks'][0]['period_ns'] if sys.argv[1] == 'period' else \
+                 ' '.join('$(KIT_VERILOG)/sg13g2_sram/verilog/' + m + '.v' for m in d['macros']))"
+WINDOW_CORES   = $(foreach core,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist,\
+                 $(KIT_VERILOG)/sg13g2_sram/verilog/$(core).v)
+
+.PHONY: window-times
+window-times:
+	rm -rf $(WINDOW_DIR)
+	mkdir -p $(WINDOW_DIR)
+	cd $(ROOT) && $(SIM) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
+		--Mdir $(WINDOW_DIR)/obj --top-module dcu_tb -o bench -j $(THREADS) -Itb/models \
+		$$($(WINDOW_LIST) macros) $(WINDOW_CORES) $$($(WINDOW_LIST) files) tb/dcu_window_probe.sv \
+		> $(WINDOW_DIR)/build.log 2>&1 || { tail -20 $(WINDOW_DIR)/build.log; exit 1; }
+	cd $(ROOT) && $(WINDOW_DIR)/obj/bench +verilator+seed+$(WINDOW_SEED) +test=workload \
+		+period_ns=$$($(WINDOW_LIST) period) > $(WINDOW_DIR)/workload.log 2>&1 || { tail -20 $(WINDOW_DIR)/workload.log; exit 1; }
+	grep -q '^BENCH PASS' $(WINDOW_DIR)/workload.log
+	grep '^WINDOW' $(WINDOW_DIR)/workload.log
 
 # Workload and latency runs at the section counts that the build does not
 # use. DCU_LAG_SECTIONS sets both the RTL top and the bench's reference.
