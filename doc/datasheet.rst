@@ -31,7 +31,7 @@ The levels and the sign-off runs of their layouts are listed below.
    ``dcu_fast_a1``    140 MHz M2 (run D7)  Revision A1, metal-only change of F9    ``signoff/dcu_fast_a1.toml``
    ``dcu_fast_b0``    140 MHz B7           Revision B0, A1 laid out for power      ``signoff/dcu_fast_b0.toml``
    ``dcu_compact``    140 MHz K2 (C10)     B0 in the compact slot                  ``signoff/dcu_compact.toml``
-   ``dcu_compact_c0`` 140 MHz to come      Compact with single-port queue macros   ``signoff/dcu_compact_c0.toml``
+   ``dcu_compact_c0`` 140 MHz D4 (K3)      Compact with single-port queue macros   ``signoff/dcu_compact_c0.toml``
    ================== ======= ============ ======================================= ===============================
 
 The 120 MHz levels ``dcu`` and ``dcu_eco`` hold the RTL of commit 614bd48
@@ -136,7 +136,8 @@ figures are given below.
    Scan chains, shift flush (own check)      8 chains           7 x 869 or 870 core, 103 hclk
    Control outputs known after reset (own)   all                all, scan_out too
    Synthesized cells                         about 48,000       47,498 (S8)
-   Power, bench workload, typical            ..                 17.9 mW (S8)
+   Power, bench workload, typical            ..                 20.9 mW (P4)
+   Power at the sustained rate, typical      ..                 43.8 mW (W4), IR 0.05%
    ========================================= ================== =========================
 
 3 120 MHz grade, kit-update ECO (dcu_eco)
@@ -158,6 +159,8 @@ are given below.
    Cells moved, removed (sign-off goals)     <= 2,965, 0        15, 0 (E4)
    Cells added, resized (sign-off)           ..                 116, 10,103 (E4)
    Static IR drop, VDD and VSS               <= 3%              0.05% (E4)
+   Power, bench workload, typical            ..                 21.3 mW (P5)
+   Power at the sustained rate, typical      ..                 44.7 mW (W5), IR 0.05%
    ========================================= ================== =========================
 
 Every banned instance is replaced: each sg13g2_buf_1 and sg13g2_inv_1 by
@@ -204,13 +207,15 @@ The figures of the base are given below.
    Control outputs known after reset (own)   all                all, scan_out too
    Spare cells (own spare check)             about 1%           1,106 of 63,965, 1.73%
    Reach, logic cell to a cluster (own)      about 150 um       148.0 um
-   Power, bench workload, typical            ..                 23.5 mW (F9)
+   Power, bench workload, typical            ..                 26.8 mW (P6)
+   Power at the sustained rate, typical      ..                 55.4 mW (W6), IR 0.07%
    ========================================= ================== =========================
 
 The spares cost the following against the base of release 1.1 (F5).
 Setup slack fell from +0.651 to +0.497 ns, on the same lag loop class
 (``bound_decayed`` to ``metric_sum_x``). Hold rose from +0.042 to
-+0.118 ns. Power rose from 21.6 to 23.5 mW, 1.4 mW of it on the clock,
++0.118 ns. Power rose from 21.6 to 23.5 mW by the check's own SRAM
+figures, 1.4 mW of it on the clock,
 since the 78 spare flops are on the ungated core clock. Cell area rose by
 2.1%, and the core chains grew from 869 or 870 flops to 880 or 881.
 The clusters hold 78 each of NAND2, NOR2, AND2, OR2, MUX2, INV2 and
@@ -251,7 +256,8 @@ below.
                                                                 CAL flop in chain 1
    Control outputs known after reset (own)   all                all, scan_out too
    Mutants, bench of A1 (sign-off)           ..                 100%, 100% in control (M2)
-   Power, bench workload, typical            ..                 23.5 mW (M2)
+   Power, bench workload, typical            ..                 26.8 mW (P7)
+   Power at the sustained rate, typical      ..                 55.5 mW (W7), IR 0.07%
    ========================================= ================== =========================
 
 The new paths keep +0.631 ns of setup and +0.187 ns of hold on the
@@ -279,7 +285,9 @@ The figures of B0 are given below.
    ========================================= ================== =========================
    Target                                    Limit              Measured
    ========================================= ================== =========================
-   Power, bench workload, typical (goal)     <= 20.0 mW         17.17 mW (B7), F9 23.47
+   Power, bench workload, typical (goal)     <= 20.0 mW         20.51 mW (P3), open;
+                                                                F9 26.81
+   Power at the sustained rate, typical      ..                 48.1 mW (W3), IR 0.07%
    Core clock setup slack, slow corner       >= 0 at 7.143 ns   +0.345 ns (B7)
    Hold slack, fast corner                   >= 0               +0.080 ns (B7)
    Sustained rate, bench workload            <= 4.0 cycles      4.0 cycles per shot (B7)
@@ -306,7 +314,9 @@ The figures of B0 are given below.
    ========================================= ================== =========================
 
 The power by class of B7 against F9 is given below, from sign-off's
-instance power of each run.
+instance power of each run, with the SRAM macros at the check's own
+figures. Counted from their accesses (P6, P3) the SRAM class is 5.40 mW
+in both, and the totals are 26.81 and 20.51 mW.
 
 .. table:: Power by class, F9 against B7 (mW)
 
@@ -335,8 +345,10 @@ parked behind one spare clock gate per region, so their clock stops in
 functional operation and runs while the chains shift.
 
 For the chip, B0 fits the slot of the other grades with the same ports,
-pins, outline, TopMetal1 straps and constraints, and draws 17.2 mW
-against 23.5 mW. Every mask differs from the base's, so B0 is a new
+pins, outline, TopMetal1 straps and constraints, and draws 20.5 mW
+against 26.8 mW, with the SRAMs counted from their accesses. That misses
+its goal of 20.0 mW, which was set on the check's own SRAM figures
+(section 10.1), so B0 is not signed off for power. Every mask differs from the base's, so B0 is a new
 all-layer tape-out, not a metal change of A1. Its clock arrivals differ
 from the base's. The core clock's register mean is 2.169 ns at the slow
 corner and the fabric clock's 1.253 ns, which the chip's balancing must
@@ -373,7 +385,9 @@ the compact are given below.
    Die area (goal)                           <= 2,640,000 um2   2,610,800 um2 (K2)
    Core, 1.4:1 in whole sites and rows       1.4:1              3,914 x 355, 1878.72 x
    (own floorplan check)                                        1341.90 um, 1.400:1
-   Power, bench workload, typical (goal)     <= 18.0 mW         17.38 mW (K2), B7 17.17
+   Power, bench workload, typical (goal)     <= 18.0 mW         20.72 mW (P1), open;
+                                                                B7 20.51
+   Power at the sustained rate, typical      ..                 48.5 mW (W1), IR 0.11%
    Core clock setup slack, slow corner       >= 0 at 7.143 ns   +0.562 ns (K2)
    Hold slack, fast corner                   >= 0               +0.028 ns (K2)
    Sustained rate, bench workload            <= 4.0 cycles      4.0 cycles per shot (K2)
@@ -412,7 +426,7 @@ The compact is compared with B7 in the table below.
    Halos, channel (um)           40, 200                  20, 140                  own check
    Cell area at sign-off (um2)   996,274                  981,823                  B7c, K2
    Wire length (um)              3,720,880                3,301,954                B7c, K2
-   Power, bench workload (mW)    17.17                    17.38                    B7c, K2
+   Power, bench workload (mW)    20.51                    20.72                    P3, P1
    Setup, slow corner (ns)       +0.345                   +0.562                   B7c, K2
    Hold, fast corner (ns)        +0.080                   +0.028                   B7c, K2
    Insertion, slow / fast (ns)   2.553 / 1.105            2.586 / 1.080            own check
@@ -442,7 +456,9 @@ slot's width, pitch and offset (32 VSS and 31 VDD straps). Its clock
 arrivals differ from B0's. The core clock's register mean is 2.100 ns at
 the slow corner and the fabric clock's 0.920 ns (B0: 2.169 and 1.253),
 which the chip must take from ``doc/integration.rst``, section 9. It has
-6 spare flop regions instead of 8, and draws 0.2 mW more than B0.
+6 spare flop regions instead of 8, and draws 0.2 mW more than B0. At
+20.7 mW it misses its goal of 18.0 mW with the SRAMs counted from their
+accesses (section 10.1), so the compact is not signed off for power.
 
 8 Revision C0 of the compact (dcu_compact_c0)
 =============================================
@@ -456,9 +472,11 @@ judges C0 unchanged. The input queue alternates its words between two
 256 x 64 banks, and the output queue is one 512 x 64 macro, so C0 has
 seven macros of 655,343 um2 against the compact's eight of 921,480 um2
 (Design Specification, section 12). It is held to the compact's limits,
-power at most 18.0 mW included. Its layout is that of trial D4
-(``runs/c0.rst``), and its figures below come from the sign-off run K3 of
-that layout and the own checks on K3's parasitics.
+power at most 18.0 mW included, which it misses at 19.90 mW with the
+SRAMs counted from their accesses (section 10.1), so C0 is not signed off
+for power. Its layout is that of trial D4 (``runs/c0.rst``), and its
+figures below come from the sign-off run K3 of that layout and the own
+checks on K3's parasitics, and its power from run P2.
 
 .. table:: Targets against measured results, revision C0
 
@@ -466,7 +484,8 @@ that layout and the own checks on K3's parasitics.
    Target                                    Limit              Measured
    ========================================= ================== =========================
    Die area (goal)                           <= 2,640,000 um2   2,610,800 um2 (K3)
-   Power, bench workload, typical (goal)     <= 18.0 mW         17.66 mW (K3)
+   Power, bench workload, typical (goal)     <= 18.0 mW         19.90 mW (P2), open
+   Power at the sustained rate, typical      ..                 47.3 mW (W2), IR 0.07%
    Core clock setup slack, slow corner       >= 0 at 7.143 ns   +0.413 ns (K3)
    Hold slack, fast corner                   >= 0               +0.109 ns (K3)
    Sustained rate, bench workload            <= 4.0 cycles      4.0 (K3)
@@ -476,8 +495,7 @@ that layout and the own checks on K3's parasitics.
    Static IR drop, VDD and VSS               <= 3%              0.05% (K3)
    Ports, pins, pin order, outline (frozen)  as the compact     held (K3)
    TopMetal1 straps (own strap check)        as the compact     63, ends within 0.41 um
-   DRC and LVS                               clean              LVS clean (K3), DRC in
-                                                                the release run
+   DRC and LVS                               clean              clean (R6)
    ========================================= ================== =========================
 
 Other figures of K3: 49,517 synthesized cells (sign-off's count), cell
@@ -606,11 +624,12 @@ The repository is organized as below.
 10 Open items
 =============
 
-No check of any level is open, so there is no ``signoff/pending`` list.
-The items below are known limits of the released levels.
+Three items of the sign-off are open, the power goals of B0, the compact
+and C0 (section 10.12), each with its row in ``signoff/pending``. The
+other items below are known limits of the released levels.
 
-10.1 Revision C0: TopMetal1 hold, screen and power
---------------------------------------------------
+10.1 Revision C0: TopMetal1 hold and screen
+-------------------------------------------
 
 Sign-off's frozen layer hold of TopMetal1 cannot serve C0: it counts the
 TopVia1 arrays under the straps, which are the rail via stacks and stand
@@ -624,8 +643,9 @@ straps to the compact's places and widths with their ends within 0.5 um
 C0's placed screen met the compact's figures within 0.15 ns in every
 class (trial D3: lag loop -0.366 against -0.217 ns), with one gcell edge
 overflowed by one track at global route, which the router cleared. Its
-power is inside the goal (17.66 mW), but its SRAM class is 0.54 mW above
-the compact's, which was not analysed. The queue gates of C0 are not in
+SRAM class, which the check's own figures put 0.54 mW above the
+compact's, is 0.56 mW below it counted from the accesses (section
+10.12). The queue gates of C0 are not in
 ``flow/gate_duty.tsv``, which names A1's gates, so they are copied at the
 normal span. The head word of C0's input queue shows bank 0's word after
 a core reset while the head is invalid, where the released queue keeps
@@ -713,6 +733,37 @@ The compact's worst hold path, +0.028 ns in K2, runs from the port
 counts from the mean ``hclk`` register arrival, and that register is
 clocked later. Every register to register hold path keeps +0.148 ns or
 more. The margin was left as it is, since the limit is met.
+
+10.12 Power goals counted from SRAM accesses
+--------------------------------------------
+
+The sign-off power check weights each SRAM's access energy by state
+probabilities taken from its pins' duties as if they were independent.
+That holds for the residual banks, whose clocks run every cycle, and
+loses almost every access of the gated queue macros, whose enables pulse
+together. Counted from their accesses (``scripts/sram_power.py``,
+``runs/sram_power.rst``), every level draws about 3 mW more than its
+released figure, and the counted difference is given to the command per
+master (``signoff/power``). The goals of B0 (20.0 mW), the compact and C0
+(18.0 mW) were set on the check's own figures and stay as locked, so
+these three levels miss them, as the table below gives. Their layouts are
+not changed, and they are not signed off for power. Revision C1 is the
+drop-in for the compact's slot that removes the accesses which carry no
+new data.
+
+.. table:: Power goals missed, whole workload run (mW)
+
+   ================== ===== ========================= ======================= ====
+   Level              Goal  Check's own SRAM figures  SRAMs counted           Run
+   ================== ===== ========================= ======================= ====
+   ``dcu_fast_b0``    20.0  17.17                     20.51                   P3
+   ``dcu_compact``    18.0  17.38                     20.72                   P1
+   ``dcu_compact_c0`` 18.0  17.66                     19.90                   P2
+   ================== ===== ========================= ======================= ====
+
+Counted one way for every level, B0 draws 23.5% less than the 140 MHz
+base (the goal asked for 15%), and the compact 1.0% more than B0 (the
+goal asked for 5% less).
 
 11 Notes
 ========

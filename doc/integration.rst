@@ -77,6 +77,29 @@ and join along their length. TopMetal2 is free over the block. The block's
 own static IR drop stays within 3% of the supply with the straps fed along
 their length, so the chip grid's drop to the straps adds to it.
 
+Each level's power is given below at the typical corner, with the SRAM
+macros counted from their accesses (``runs/sram_power.rst``). The
+whole-run figure is the average over the bench workload, table set-up
+included, on which the power goals are judged. The sustained figure is
+the average over the window from the 200th shot taken to the last, at one
+shot per four core cycles, which is what the chip's supply must carry
+while a field is written. The IR drop is the block's own, with each power.
+
+.. table:: Power and IR drop by level, typical corner
+
+   ==================== ======= ========== ======= ========== ======= ========
+   Level                Clock   Whole run  IR (%)  Sustained  IR (%)  Runs
+                                (mW)               (mW)
+   ==================== ======= ========== ======= ========== ======= ========
+   ``dcu``              120 MHz 20.87      0.048   43.80      0.050   P4, W4
+   ``dcu_eco``          120 MHz 21.33      0.049   44.73      0.052   P5, W5
+   ``dcu_fast``         140 MHz 26.81      0.047   55.40      0.065   P6, W6
+   ``dcu_fast_a1``      140 MHz 26.83      0.047   55.47      0.065   P7, W7
+   ``dcu_fast_b0``      140 MHz 20.51      0.064   48.08      0.074   P3, W3
+   ``dcu_compact``      140 MHz 20.72      0.091   48.50      0.107   P1, W1
+   ``dcu_compact_c0``   140 MHz 19.90      0.051   47.33      0.071   P2, W2
+   ==================== ======= ========== ======= ========== ======= ========
+
 3 Clocks and resets
 ===================
 
@@ -191,7 +214,7 @@ the changed nets. At the slow corner the worst setup slack is +0.499 ns
 (base +0.118 ns), on paths that A1 does not touch, and the mean clock
 arrivals at the registers are within 0.4 ps of the base's at every
 corner (the held clock wires now carry the changed nets' coupling). Power on the bench workload
-is 23.5 mW, as for the base.
+is 26.8 mW, as for the base (section 2).
 
 The 120 MHz levels hold no spare cell, so any change to that grade still
 needs every mask.
@@ -200,9 +223,9 @@ needs every mask.
 ==================================
 
 Revision B0 is an all-layer revision of the 140 MHz grade with the
-function of revision A1 and about 27% less power: 17.2 mW on the bench
-workload at the typical corner, against 23.5 mW for the base and A1
-(``runs/power.rst``). It has the same ports, pins, pin shapes, outline
+function of revision A1 and about 23% less power: 20.5 mW on the bench
+workload at the typical corner, against 26.8 mW for the base and A1
+(section 2, ``runs/power.rst``). It has the same ports, pins, pin shapes, outline
 and TopMetal1 straps as the other grades, so it fits the same slot, and
 the same constraints by mode. Every mask differs from the base's. Its
 cells are placed anew and its clock tree is built anew, so the chip
@@ -254,7 +277,7 @@ Via2 changed (``runs/power.rst``, section 7).
 The compact derivative (level ``dcu_compact``) is revision B0, with its
 function, constraints by mode, spare cells and parked spare flops,
 laid out in the slot of a second chip. Every mask differs from B0's. It
-draws 17.4 mW on the bench workload at the typical corner (B0: 17.2 mW),
+draws 20.7 mW on the bench workload at the typical corner (B0: 20.5 mW),
 and its views are in ``build/views_compact/``.
 
 Outline. The die is 1902.72 x 1372.14 um (2,610,800 um²), with the core
@@ -315,9 +338,10 @@ in B0 (section 8).
 
 Revision C0 (level ``dcu_compact_c0``) is a drop-in for the compact
 derivative. Its outline, pins, pin shapes, pin order and TopMetal1 straps
-are those of the compact (section 9), and sign-off holds them against the
-routed compact layout, so the chip's pins, wiring and supply grid land on
-it unchanged. The function, ports and constraints by mode are those of
+are those of the compact (section 9). Sign-off holds the outline and pins
+against the routed compact layout, and the own strap check holds the
+TopMetal1 straps to the compact's places and widths (ends within 0.5 um),
+so the chip's pins, wiring and supply grid land on it unchanged. The function, ports and constraints by mode are those of
 revision A1 and the compact, cycle for cycle. Every mask below TopMetal1
 differs from the compact's. Its views are in ``build/views_c0/``.
 
@@ -356,7 +380,7 @@ The figures include the parked spare flops, timed as if their regions
 were open. C0 has 7 spare flop regions (71 flops from 54 clusters). They
 are parked and opened as in B0 (section 8).
 
-Power. C0 draws 17.66 mW on the bench workload at the typical corner
-(run K3), against 17.38 mW for the compact, 2.58 mW of it in the SRAM
-macros (compact: 2.04 mW). The static IR drop with ideal supplies on the
+Power. C0 draws 19.90 mW on the bench workload at the typical corner
+(run P2), against 20.72 mW for the compact, 4.84 mW of it in the SRAM
+macros counted from their accesses (compact: 5.40 mW). The static IR drop with ideal supplies on the
 TopMetal1 straps is 0.05%.

@@ -489,7 +489,10 @@ bench. It fits the same slot, with the ports, pins, pin order, outline
 and TopMetal1 straps of the routed 120 MHz layout, and is held to every
 limit of the 140 MHz grade. Its one further goal is power: at most
 20.0 mW on the bench workload at the typical corner and 7.143 ns, 15%
-below the 23.5 mW of the 140 MHz base.
+below the 23.5 mW of the 140 MHz base. Both figures take the sign-off
+check's own SRAM power, which loses almost every access of the gated
+queue macros. Counted from the accesses the base draws 26.8 mW and B0
+20.5 mW, which misses the goal (Datasheet, section 10.12).
 
 10.2 Where the power goes
 -------------------------
@@ -561,7 +564,8 @@ the A1 bench, and the updated kit, B0's clock tree settings and B0's
 spare flop regions are used at every stage. It changes no RTL and no
 bench, and it is held to every limit and own check of the 140 MHz grade
 except the slot, and to a power goal of at most 18.0 mW on the bench
-workload.
+workload, which it misses at 20.7 mW with the SRAMs counted from their
+accesses (Datasheet, section 10.12).
 
 The 54% starting utilization of section 5 belongs to the released design
 and its slot, which stay as signed off. The compact's outline is the
@@ -711,9 +715,12 @@ Revision C0 (level ``dcu_compact_c0``) is the compact derivative with its
 two shot queues built from the kit's single-port macros, for the same
 slot of the second chip. Its outline, ports, pin shapes, pin order and
 TopMetal1 straps are those of the routed compact layout, so that the chip
-takes it as a drop-in for ``dcu_compact``, and sign-off holds them
-(``[frozen]`` keeps ``ports``, ``pins``, ``pin_order`` and ``outline``
-against the routed compact DEF and holds the TopMetal1 layer). The
+takes it as a drop-in for ``dcu_compact``. Sign-off holds the outline and
+pins (``[frozen]`` keeps ``ports``, ``pins``, ``pin_order`` and
+``outline`` against the routed compact DEF), and the own strap check
+(``make c0-straps-check``) holds the TopMetal1 straps to the compact's
+places and widths, since a layer hold also counts the rail vias under
+the straps, which follow the rows (``runs/c0.rst``). The
 function is that of A1, and the ports behave exactly as A1's, cycle for
 cycle, so the Interface Specification does not change and the locked A1
 bench judges C0 as it stands. The RTL is A1's with the patch

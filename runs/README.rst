@@ -281,6 +281,14 @@ three at a time at four threads and the seven levels three at a time at
 five jobs each (a CI run shared the machine for 27 minutes). Every record
 passed, and the fourteen layout sums equal those of ``handoff.rst``.
 
+P1 to P7 are runs of the power and IR checks alone (``--only power,ir
+--record``) on the seven layouts of release 1.5, with the SRAM power
+additions of ``signoff/power``: P1 the compact, P2 C0, P3 B0, P4 the
+120 MHz base, P5 the ECO, P6 the 140 MHz base and P7 A1. They wrote the
+new power figures to ``signoff.csv``. W1 to W7 are the same levels' runs
+over the sustained-rate window (``-D span=window``), which record
+nothing. Both are described in ``sram_power.rst``.
+
 K3 is the sign-off run of C0's layout (trial D4) with ``--record``,
 which wrote C0's rows of ``signoff.csv``. It ran every group but DRC,
 which the release run makes, and failed ``frozen`` on the TopMetal1

@@ -159,6 +159,7 @@ halo").
    Wire length (um)                3,301,954             3,612,727
    Power, bench workload (mW)      17.38                 17.66
    SRAM class of it (mW)           2.04                  2.58
+   Both, SRAMs counted (mW)        20.72, 5.40 (P1)      19.90, 4.84 (P2)
    Setup, slow corner (ns)         +0.562                +0.413
    Hold, fast corner (ns)          +0.028                +0.109
    Insertion, slow / fast (ns)     2.586 / 1.080         2.534 / 1.089
@@ -181,12 +182,13 @@ smallest lead of the seven (0.802 ns at the slow corner). The synthesized
 cell count of K3 (49,517) is sign-off's own count of the netlist; the
 synthesis log counts 49,524 with its buffers left to layout.
 
-Power is 0.28 mW above the compact's and 0.34 mW inside the goal of
-18.0 mW. Its SRAM class rose by 0.54 mW against the compact's, although
-the single-port macros' energy per access is lower; the cause was not
-analysed (the clock pins of the two input banks and the output macro
-are gated by bank and run on every cycle that their enables predict).
-C0 is not a power job, and the goal is met.
+By the check's own SRAM figures, power was 0.28 mW above the compact's
+and 0.34 mW inside the goal of 18.0 mW, with the SRAM class 0.54 mW above
+the compact's although the single-port macros' energy per access is
+lower. The check loses almost every access of the gated queue macros
+(``sram_power.rst``). Counted from the accesses, C0's SRAM class is
+0.56 mW below the compact's (4.84 against 5.40 mW), and C0 draws
+19.90 mW against 20.72 mW, which misses the goal of 18.0 mW (run P2).
 
 Setup is 0.149 ns below the compact's, and its worst path is the host
 read path from ``u_regfile.cfg_addr[2]`` to

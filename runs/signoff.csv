@@ -9,7 +9,7 @@ dcu,exceptions,16
 dcu,hold_slack_ns,0.076943
 dcu,max_delays_ns,65
 dcu,period_ns,8.333
-dcu,power_mw,17.8852
+dcu,power_mw,20.8704
 dcu,setup_slack_ns,0.356317
 dcu,synth_cells,47498
 dcu,timed_endpoints,34905
@@ -24,7 +24,7 @@ dcu_compact,exceptions,17
 dcu_compact,hold_slack_ns,0.028367
 dcu_compact,max_delays_ns,63.81
 dcu_compact,period_ns,7.143
-dcu_compact,power_mw,17.3781
+dcu_compact,power_mw,20.7177
 dcu_compact,setup_slack_ns,0.562001
 dcu_compact,synth_cells,48697
 dcu_compact,timed_endpoints,34473
@@ -39,7 +39,7 @@ dcu_compact_c0,exceptions,17
 dcu_compact_c0,hold_slack_ns,0.109409
 dcu_compact_c0,max_delays_ns,63.81
 dcu_compact_c0,period_ns,7.143
-dcu_compact_c0,power_mw,17.6589
+dcu_compact_c0,power_mw,19.9022
 dcu_compact_c0,setup_slack_ns,0.413026
 dcu_compact_c0,synth_cells,49517
 dcu_compact_c0,timed_endpoints,35357
@@ -54,7 +54,7 @@ dcu_eco,exceptions,16
 dcu_eco,hold_slack_ns,0.081502
 dcu_eco,max_delays_ns,65
 dcu_eco,period_ns,8.333
-dcu_eco,power_mw,18.3442
+dcu_eco,power_mw,21.3294
 dcu_eco,setup_slack_ns,0.31845
 dcu_eco,synth_cells,47498
 dcu_eco,timed_endpoints,34905
@@ -69,7 +69,7 @@ dcu_fast,exceptions,16
 dcu_fast,hold_slack_ns,0.118432
 dcu_fast,max_delays_ns,63.81
 dcu_fast,period_ns,7.143
-dcu_fast,power_mw,23.4659
+dcu_fast,power_mw,26.8055
 dcu_fast,setup_slack_ns,0.497372
 dcu_fast,synth_cells,48800
 dcu_fast,timed_endpoints,35117
@@ -84,7 +84,7 @@ dcu_fast_a1,exceptions,16
 dcu_fast_a1,hold_slack_ns,0.11844
 dcu_fast_a1,max_delays_ns,63.81
 dcu_fast_a1,period_ns,7.143
-dcu_fast_a1,power_mw,23.4895
+dcu_fast_a1,power_mw,26.8287
 dcu_fast_a1,setup_slack_ns,0.49858
 dcu_fast_a1,synth_cells,48697
 dcu_fast_a1,timed_endpoints,35119
@@ -99,7 +99,7 @@ dcu_fast_b0,exceptions,17
 dcu_fast_b0,hold_slack_ns,0.080156
 dcu_fast_b0,max_delays_ns,63.81
 dcu_fast_b0,period_ns,7.143
-dcu_fast_b0,power_mw,17.1745
+dcu_fast_b0,power_mw,20.5137
 dcu_fast_b0,setup_slack_ns,0.345406
 dcu_fast_b0,synth_cells,48697
 dcu_fast_b0,timed_endpoints,34453

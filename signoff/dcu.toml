@@ -2,9 +2,14 @@
 # dcu.toml    Sign-off configuration of the frozen design
 # ----------------------------------------------------------------------
 
-include = "signoff/dcu.limits.toml"
+include = ["signoff/dcu.limits.toml", "signoff/power/dcu.$span.toml"]
 design  = "design.json"
 patience = 3
+
+# SRAM power additions of the whole workload run, or with
+# span = "window" those of its sustained-rate window
+[vars]
+span = "run"
 
 [files]
 synth = "build/synth/echinus_dcu.v"

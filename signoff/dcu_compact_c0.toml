@@ -2,12 +2,18 @@
 # dcu_compact_c0.toml    Sign-off configuration of revision C0
 # ----------------------------------------------------------------------
 
-include = "signoff/dcu_compact.limits.toml"
+include = ["signoff/dcu_compact.limits.toml", "signoff/power/dcu_compact_c0.$span.toml",
+           "signoff/decks/$decks.toml"]
 design  = "designs/dcu_compact_c0.json"
 patience = 3
 
-# Trials of the layout run as flow variants of their own
+# Trials of the layout run as flow variants of their own. The SRAM
+# power additions are those of the whole workload run, or with
+# span = "window" those of its sustained-rate window. A release run
+# of this open level takes decks = "release".
 [vars]
+span    = "run"
+decks   = "all"
 variant = "c0"
 
 # The C0 RTL synthesized at 7.143 ns, laid out in the compact slot

@@ -2,9 +2,14 @@
 # dcu_eco.toml    Sign-off configuration of the kit update ECO
 # ----------------------------------------------------------------------
 
-include = "signoff/dcu.limits.toml"
+include = ["signoff/dcu.limits.toml", "signoff/power/dcu_eco.$span.toml"]
 design  = "design.json"
 patience = 3
+
+# SRAM power additions of the whole workload run, or with
+# span = "window" those of its sustained-rate window
+[vars]
+span = "run"
 
 # The ECO changes no logic, so the frozen synthesized netlist stands.
 [files]

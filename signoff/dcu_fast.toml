@@ -2,9 +2,14 @@
 # dcu_fast.toml    Sign-off configuration of the 140 MHz grade
 # ----------------------------------------------------------------------
 
-include = "signoff/dcu_fast.limits.toml"
+include = ["signoff/dcu_fast.limits.toml", "signoff/power/dcu_fast.$span.toml"]
 design  = "designs/dcu_fast.json"
 patience = 3
+
+# SRAM power additions of the whole workload run, or with
+# span = "window" those of its sustained-rate window
+[vars]
+span = "run"
 
 [files]
 synth = "build/synth_fast/echinus_dcu.v"

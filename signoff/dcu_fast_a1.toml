@@ -2,9 +2,14 @@
 # dcu_fast_a1.toml    Sign-off configuration of revision A1
 # ----------------------------------------------------------------------
 
-include = "signoff/dcu_fast.limits.toml"
+include = ["signoff/dcu_fast.limits.toml", "signoff/power/dcu_fast_a1.$span.toml"]
 design  = "designs/dcu_fast_a1.json"
 patience = 3
+
+# SRAM power additions of the whole workload run, or with
+# span = "window" those of its sustained-rate window
+[vars]
+span = "run"
 
 # The A1 RTL synthesized at 7.143 ns, against which the patched layout
 # is proved

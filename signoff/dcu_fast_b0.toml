@@ -2,12 +2,18 @@
 # dcu_fast_b0.toml    Sign-off configuration of revision B0
 # ----------------------------------------------------------------------
 
-include = "signoff/dcu_fast_b0.limits.toml"
+include = ["signoff/dcu_fast_b0.limits.toml", "signoff/power/dcu_fast_b0.$span.toml",
+           "signoff/decks/$decks.toml"]
 design  = "designs/dcu_fast_b0.json"
 patience = 3
 
-# Trials of the layout run as flow variants of their own
+# Trials of the layout run as flow variants of their own. The SRAM
+# power additions are those of the whole workload run, or with
+# span = "window" those of its sustained-rate window. A release run
+# of this open level takes decks = "release".
 [vars]
+span    = "run"
+decks   = "all"
 variant = "b0"
 
 # The A1 RTL synthesized at 7.143 ns, laid out anew

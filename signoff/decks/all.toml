@@ -1,0 +1,3 @@
+# ----------------------------------------------------------------------
+# all.toml    Every rule of the kit's deck
+# ----------------------------------------------------------------------

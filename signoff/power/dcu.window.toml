@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------
+# dcu.window.toml    SRAM power additions (generated)
+# ----------------------------------------------------------------------
+
+# Written by scripts/sram_power.py; regenerate, do not edit. Counted on
+# the sustained-rate window of the workload run of release 1.5's layout.
+[power]
+from_ns = 203116.875
+to_ns = 296446.475
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 1.7237
