@@ -395,6 +395,33 @@ $(C1_FLOW_RESULTS)/1_2_yosys.sdc: $(FAST_SYNTH_SDC) $(C0_LEAD_SDC)
 c1-flow-%: $(C1_FLOW_RESULTS)/1_2_yosys.v $(C1_FLOW_RESULTS)/1_2_yosys.sdc $(FAST_KIT_FILES)
 	$(FLOW_C1) $*
 
+# C1's hold stage on the routed layout (eco/hold_eco.tcl): the flow's
+# results copied into a variant of their own, hold repaired there at the
+# fast corner alone, and that variant's final report and GDS made by the
+# flow from the repaired database
+C1_HOLD_VARIANT ?= $(C1_VARIANT)_hold
+C1_HOLD_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/$(C1_HOLD_VARIANT)
+C1_HOLD_LOGS    := $(FLOW_WORK)/logs/ihp-sg13g2/$(TOP)/$(C1_HOLD_VARIANT)
+C1_HOLD_MARGIN  ?= 0.03
+
+.PHONY: c1-hold-eco
+c1-hold-eco: $(FAST_KIT_FILES)
+	rm -rf $(C1_HOLD_RESULTS) $(C1_HOLD_LOGS) $(FLOW_WORK)/reports/ihp-sg13g2/$(TOP)/$(C1_HOLD_VARIANT) \
+		$(FLOW_WORK)/objects/ihp-sg13g2/$(TOP)/$(C1_HOLD_VARIANT)
+	mkdir -p $(C1_HOLD_RESULTS) $(C1_HOLD_LOGS)
+	cp -p $(C1_FLOW_RESULTS)/1_2_yosys.v $(C1_FLOW_RESULTS)/1_2_yosys.sdc $(C1_FLOW_RESULTS)/3_3_place_gp.def \
+		$(C1_FLOW_RESULTS)/5_route.sdc $(C1_HOLD_RESULTS)/
+	cd $(ROOT) && HOLD_START_DB=$(C1_FLOW_RESULTS)/6_final.odb HOLD_SDC=$(ROOT)/constraints/dcu_fast_b0_func.sdc \
+		HOLD_WORK_DIR=$(C1_HOLD_LOGS)/work HOLD_RESULTS_DIR=$(C1_HOLD_RESULTS) FAST_KIT=$(FAST_KIT) \
+		HOLD_SRAMS="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist" \
+		HOLD_MARGIN=$(C1_HOLD_MARGIN) HOLD_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+		$(LAYPNR) -threads $(THREADS) -exit -no_splash -no_init eco/hold_eco.tcl > $(C1_HOLD_LOGS)/hold_eco.log 2>&1 || \
+		{ tail -30 $(C1_HOLD_LOGS)/hold_eco.log; exit 1; }
+	cat $(C1_HOLD_LOGS)/work/hold_summary.txt
+	$(FLOW_C1) FLOW_VARIANT=$(C1_HOLD_VARIANT) -o $(C1_HOLD_RESULTS)/1_2_yosys.v -o $(C1_HOLD_RESULTS)/1_2_yosys.sdc \
+		-o $(C1_HOLD_RESULTS)/5_route.sdc -o $(C1_HOLD_RESULTS)/6_1_fill.odb \
+		do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # ======================================================================
 # Simulation: Poppy
 # ======================================================================
