@@ -11,6 +11,8 @@ include flow/views.mk
 include eco/eco.mk
 include eco/a1.mk
 include eco/c0.mk
+include eco/c1.mk
+include tools/c1_bench.mk
 include eco/a1_eco.mk
 include eco/b0_region.mk
 include scripts/scan_shift/scan_shift.mk
@@ -37,7 +39,8 @@ CI_GROUPS ?= lock,design,bench,coverage,mutants
         compact-place compact-floorplan-check early-compact compact-screen signoff-compact-run compact-own-checks \
         compact-layout-picture gate-duty-check ci-steps ci-base \
         c0-bench c0-place c0-floorplan-check early-c0 c0-screen c0-own-checks signoff-c0-run c0-layout-picture \
-        c0-straps-check
+        c0-straps-check c1-bench c1-place c1-floorplan-check early-c1 c1-screen c1-own-checks signoff-c1-run \
+        c1-layout-picture c1-straps-check c1-unit-benches
 
 all: place
 
@@ -177,6 +180,33 @@ early-c0: c0-place
 c0-screen:
 	$(MAKE) compact-screen $(C0_SCREEN)
 
+# Revision C1: its RTL checks and benches on the patched copies, its
+# placement on C0's floorplan, floorplan check, constraints on that
+# placement and trial screen
+C1_PLACED_DEF := $(C1_FLOW_RESULTS)/3_3_place_gp.def
+C1_SCREEN      = SCREEN_VARIANT=$(C1_VARIANT) SCREEN_LEAD_SDC=$(C0_LEAD_SDC) SCREEN_LEAD_PINS=7
+
+c1-bench: c1-sources
+	$(SIGNOFF) run signoff/dcu_compact_c1.toml -j $(SIGNOFF_JOBS) --only $(CI_GROUPS) --out $(BUILD)/signoff/c1_ci
+
+c1-place: c1-flow-3_3_place_gp
+
+c1-floorplan-check: c1-place
+	$(MAKE) floorplan-check FLOORPLAN_DEF=$(C1_PLACED_DEF) FLOORPLAN_CONFIG=$(C1_FLOW_CONFIG) \
+		FLOORPLAN_LOG=$(BUILD)/check_floorplan_$(C1_VARIANT).log
+
+early-c1: c1-place
+	$(SIGNOFF) run signoff/dcu_compact_c1.toml -j $(SIGNOFF_JOBS) --early $(C1_PLACED_DEF) \
+		--out $(BUILD)/signoff/$(C1_VARIANT)_early
+
+c1-screen:
+	$(MAKE) compact-screen $(C1_SCREEN)
+
+# The queue and residual benches of C1 on their own, on a fresh copy
+c1-unit-benches: c1-sources
+	$(MAKE) c1-queue-bench
+	$(MAKE) c1-residual-bench
+
 # ======================================================================
 # Continuous integration
 # ======================================================================
@@ -191,9 +221,9 @@ CI_THREADS ?= 4
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS)
 
-ci-steps: bench a1-bench c0-bench model-test a1-model-test rate-sections ci-base early-eco early-fast \
-          fast-floorplan-check early-a1 b0-floorplan-check early-b0 compact-floorplan-check early-compact \
-          c0-floorplan-check early-c0
+ci-steps: bench a1-bench c0-bench c1-bench model-test a1-model-test rate-sections c1-unit-benches ci-base \
+          early-eco early-fast fast-floorplan-check early-a1 b0-floorplan-check early-b0 compact-floorplan-check \
+          early-compact c0-floorplan-check early-c0 c1-floorplan-check early-c1
 
 # The steps on the 120 MHz placement, one after another once it stands
 ci-base: place
@@ -364,6 +394,32 @@ c0-straps-check:
 signoff-c0-run:
 	$(SIGNOFF) run signoff/dcu_compact_c0.toml -j $(SIGNOFF_JOBS) $(OPEN_FLAGS)
 
+# Revision C1 takes every check of C0 on its own layout.
+C1_CHECKS := $(BUILD)/checks/c1
+C1_OWN     = OWN_RESULTS=$(C1_HOLD_RESULTS) OWN_CONFIG=$(C1_FLOW_CONFIG) \
+             OWN_SDC=$(ROOT)/constraints/dcu_fast_b0_func.sdc OWN_CHECKS=$(C1_CHECKS) \
+             OWN_SIGNOFF=$(BUILD)/signoff/dcu_compact_c1 OWN_PARKED=1
+
+# Its layout is the flow's with the hold stage on it (layout-c1), whose
+# folder holds a copy of the flow's placement for the floorplan check.
+c1-own-checks:
+	mkdir -p $(C1_CHECKS)
+	$(MAKE) own-checks-run $(C1_OWN)
+	$(MAKE) kit-check KIT_CHECK_CONFIG=signoff/dcu_compact_c1.toml KIT_CHECK_LEVEL=dcu_compact_c1 \
+		KIT_CHECK_DEF=$(C1_HOLD_RESULTS)/6_final.def KIT_CHECK_LOGS=$(C1_FLOW_LOGS)
+	$(MAKE) spare-check SPARE_DEF=$(C1_HOLD_RESULTS)/6_final.def SPARE_REGIONS=1 \
+		SPARE_LOG=$(C1_CHECKS)/check_spares.log
+	$(MAKE) c1-straps-check
+
+# C1's TopMetal1 straps at the compact's places and widths
+c1-straps-check:
+	mkdir -p $(C1_CHECKS)
+	python3 scripts/check_straps.py $(COMPACT_FLOW_RESULTS)/6_final.def $(C1_HOLD_RESULTS)/6_final.def \
+		--layer TopMetal1 > $(C1_CHECKS)/check_straps.log; status=$$?; cat $(C1_CHECKS)/check_straps.log; exit $$status
+
+signoff-c1-run:
+	$(SIGNOFF) run signoff/dcu_compact_c1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 KIT_CHECK_CONFIG ?= signoff/dcu_fast.toml
 KIT_CHECK_LEVEL  ?= dcu_fast
 KIT_CHECK_DEF    ?= $(FAST_FLOW_RESULTS)/6_final.def
@@ -405,9 +461,9 @@ LAYOUT_JOBS        ?= 3
 LEVEL_JOBS         ?= 3
 LEVEL_SIGNOFF_JOBS ?= 5
 
-SIGNOFF_LAYOUTS := layout-base layout-fast layout-b0 layout-compact layout-c0
-SIGNOFF_LEVELS  := level-dcu_compact_c0 level-dcu_fast_a1 level-dcu_compact level-dcu_fast_b0 \
-                   level-dcu_fast level-dcu_eco level-dcu
+SIGNOFF_LAYOUTS := layout-base layout-fast layout-b0 layout-compact layout-c0 layout-c1
+SIGNOFF_LEVELS  := level-dcu_compact_c1 level-dcu_compact_c0 level-dcu_fast_a1 level-dcu_compact \
+                   level-dcu_fast_b0 level-dcu_fast level-dcu_eco level-dcu
 
 .PHONY: signoff-sources $(SIGNOFF_LAYOUTS) $(SIGNOFF_LEVELS)
 
@@ -422,6 +478,7 @@ signoff-sources:
 	$(MAKE) synth fast-synth fast-kit
 	$(MAKE) a1-sources a1-synth
 	$(MAKE) c0-sources c0-synth
+	$(MAKE) c1-sources c1-synth
 
 # Layouts: the kit-update ECO starts from the frozen routed database, and
 # revision A1 from the routed 140 MHz base.
@@ -441,6 +498,10 @@ layout-compact:
 
 layout-c0:
 	$(MAKE) c0-flow-finish
+
+layout-c1:
+	$(MAKE) c1-flow-finish
+	$(MAKE) c1-hold-eco
 
 # Levels: each sign-off run and its own checks
 level-dcu:
@@ -480,6 +541,11 @@ level-dcu_compact_c0:
 	$(MAKE) signoff-c0-run
 	$(MAKE) c0-own-checks
 	$(MAKE) sram-power power-window POWER_LEVEL=dcu_compact_c0
+
+level-dcu_compact_c1:
+	$(MAKE) signoff-c1-run
+	$(MAKE) c1-own-checks
+	$(MAKE) sram-power power-window POWER_LEVEL=dcu_compact_c1
 
 # B0, the compact and C0 miss their power goals once the SRAMs are counted
 # from their accesses, and their rows in signoff/pending leave them open.
@@ -555,10 +621,11 @@ LAYOUT_SUMS := $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds \
 B0_SUMS     := $(B0_FLOW_RESULTS)/6_final.def $(B0_FLOW_RESULTS)/6_final.gds
 COMPACT_SUMS := $(COMPACT_FLOW_RESULTS)/6_final.def $(COMPACT_FLOW_RESULTS)/6_final.gds
 C0_SUMS      := $(C0_FLOW_RESULTS)/6_final.def $(C0_FLOW_RESULTS)/6_final.gds
+C1_SUMS      := $(C1_HOLD_RESULTS)/6_final.def $(C1_HOLD_RESULTS)/6_final.gds
 
 # The GDS holds its time of writing, so its sum leaves the dates out.
 sums:
-	@cd $(ROOT) && python3 scripts/layout_sums.py $(patsubst $(ROOT)/%,%,$(LAYOUT_SUMS) $(B0_SUMS) $(COMPACT_SUMS) $(C0_SUMS))
+	@cd $(ROOT) && python3 scripts/layout_sums.py $(patsubst $(ROOT)/%,%,$(LAYOUT_SUMS) $(B0_SUMS) $(COMPACT_SUMS) $(C0_SUMS) $(C1_SUMS))
 
 # Pictures of the routed layouts for the README, drawn by OpenROAD and
 # cut to 64 colours to stay small
@@ -590,6 +657,9 @@ compact-layout-picture: $(COMPACT_FLOW_RESULTS)/6_final.def
 
 c0-layout-picture: $(C0_FLOW_RESULTS)/6_final.def
 	$(call layout_picture,$<,$(ROOT)/runs/layout_c0.png)
+
+c1-layout-picture: $(C1_HOLD_RESULTS)/6_final.def
+	$(call layout_picture,$<,$(ROOT)/runs/layout_c1.png)
 
 # Spare clusters (red) and the lag unit (blue) of the 140 MHz base
 PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -761,3 +761,70 @@ the revision does about each.
        all four masters.
      - C0's placement, floorplan check and early run in CI, its own
        checks in ``make signoff``, and the twelve released layout sums
+
+9 Review of SRAM power and revision C1
+======================================
+
+Section 15 of the plan (SRAM power counted from accesses at every level,
+and revision C1 of the compact) was taken into the project with the three
+findings below. The project's own count, its additions to the sign-off
+command and the C1 RTL follow the fixes, and each finding has the test or
+run named in its last column.
+
+.. list-table:: SRAM power and revision C1
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-40
+     - Output queue with the output register full and not ready. Shot A is
+       pushed into the empty queue at edge e and kept in the bypass
+       register, its read enables no bank at e+1, and at e+2 the head
+       select takes the bypass and the plan's first rule frees the
+       register. Shot B, pushed at e+4 into the still empty queue,
+       overwrites A, and the port sends O, B, B.
+     - Serious
+     - The head multiplexer reads the word from the bypass register until
+       it is popped, so the register is busy from its load until that pop
+       (``bypass_busy`` clears at a pop with ``head_bypass`` set; Design
+       Specification, section 13.2).
+     - The locked A1 bench on C1's RTL and netlists, and the queue bench in
+       its C1 mode, whose directed cases include this one; sign-off plants
+       the first rule (``tests/cases/c1_bypass_freed_at_capture.patch``)
+       and requires the queue bench to fail on it
+   * - DR-41
+     - Shot A in cell (12, 7) of map 0 reads all four banks; a host read
+       of map 1 node (3, 5) in bank 3 then loads bank 3's capture register;
+       shot B in cell (12, 7) matches the key, reads nothing and takes map
+       1's node (3, 5) as its node (13, 7).
+     - Serious
+     - Every host access to a residual bank, read or write, clears the
+       reuse valid bit in the cycle in which it is issued; key and valid
+       bit load at the shot's issue edge, and the compare uses the shot's
+       own map (section 13.3).
+     - The locked A1 bench on C1, and the residual bench, which runs this
+       case and host reads and writes of either map around and between
+       shots of one cell; sign-off plants a clear on writes only
+       (``tests/cases/c1_no_clear_on_host_read.patch``) and requires the
+       residual bench to fail on it
+   * - DR-42
+     - C0's input banks count 0.631 mW against the check's 0.137 mW, so
+       0.494 mW is committed. If the next run's instance figure included
+       it, a rule that a master within 2% of its count adds nothing would
+       generate 0, and the committed value would alternate between runs.
+     - Serious
+     - ``scripts/sram_power.py`` compares the count with the check's own
+       figure, which the instance table holds without the addition, after
+       confirming that the run's macro total is that table plus the
+       committed additions. It applies the 2% rule to the own figure,
+       takes the mean over a master's instances, compares instances by
+       access rate, and fails when a committed value differs from the new
+       one by more than 1% or a corrected instance figure from its count
+       by more than 1%.
+     - The count in every level's ``make signoff`` (``make sram-power``),
+       and ``make sram-power-fault``, in the compact's, which changes the
+       committed values by 3% and requires the count to fail

@@ -905,3 +905,114 @@ stood within 500 um of the middle of the residual channel, so clusters
 are added for channel cells that lie beyond 480 um of every cluster
 chosen for the logic: one in C0, and none in the released levels, whose
 channel cells lie within 460 um.
+
+13 Revision C1 of the compact
+=============================
+
+13.1 Function
+-------------
+
+Revision C1 (level ``dcu_compact_c1``) is revision C0 with two changes
+that remove SRAM accesses carrying no new data: a bypass register in each
+shot queue and node reuse in the residual interpolator. Its macros,
+floorplan, pins, TopMetal1 straps and frozen table are C0's, so it is a
+drop-in for the compact's slot as C0 is. The shot and host ports behave
+exactly as A1's, cycle for cycle, and the locked A1 bench judges C1
+unchanged. The RTL is A1's with C0's patch and then
+``eco/c1/rtl.patch`` applied to a copy (``make c1-sources``). The
+released sources and C0 are not changed.
+
+13.2 Queue bypass
+-----------------
+
+A word pushed into an empty queue is the next word to be read, so it is
+kept in a 64-bit bypass register of the queue and not written to its
+bank, and the read scheduled for it enables no bank. A push takes the
+bypass when no word is stored, no write is held and the bypass register
+is not busy. Every other word goes to its bank as in C0, so the words
+leave in the order that they came.
+
+The registers added to each queue are listed below.
+
+.. table:: Bypass registers of each queue
+
+   ================= ====== ================================================ ==================================
+   Register          Bits   Loaded                                           Cleared
+   ================= ====== ================================================ ==================================
+   ``bypass_word``   64     at a push that takes the bypass (own clock gate) never reset
+   ``bypass_busy``   1      at a push that takes the bypass                  at the pop of its word, core reset
+   ``bypass_unread`` 1      at a push that takes the bypass                  at its read, core reset
+   ``head_bypass``   1      from ``bypass_busy`` at the capture edge         core reset
+   ================= ====== ================================================ ==================================
+
+The head multiplexer, behind the capture flops as in C0, takes the bypass
+register as a third source under ``head_bypass``, which is loaded at the
+capture edge with the bank select. Nothing is added in front of the
+capture flops, and the head word appears at the same edge as in C0. The
+multiplexer reads the word from the bypass register itself until the
+word is popped, so the register must stay busy from its load until that
+pop, not only until the capture edge. Freed at the capture edge, a second
+word pushed while the first still waits at a stalled output would
+overwrite it (DR-40). While the register is busy, a pending read is always
+its word's, since no word was stored when it was taken and reads keep
+the order, so the bank capture flops are not clocked for it.
+
+The bypass is decided in the cycle of the access, and the macro clock
+gates are enabled a cycle ahead (section 12.2), so a bypassed push or
+read still gives its macro a clock edge with A_MEN low, which costs the
+macro's idle-edge energy. In the workload every shot passes the output
+queue by the bypass: the output is always ready and shots leave the lag
+loop once in four cycles, so each word is popped three edges after its
+push, before the next push. The input queue is filled by back-to-back
+input and passes only its first word by the bypass.
+
+13.3 Node reuse
+---------------
+
+The interpolator keeps the cell and map of the last shot whose four
+nodes it read, with a valid bit. The key is the shot's column and row
+half-indices (``cell_i[4:1]``, ``cell_j[4:1]``) with the parity flops as
+their lowest bits, and the active map, which the shot loads at the same
+edge. A shot in the same cell and map reads no bank: the enable registers
+stay low, the four capture registers keep their words, and the node
+multiplexers, whose select comes from the cell's parity, give the same
+four nodes that a read would.
+
+The valid bit is set at every shot's issue edge, with the key, and
+cleared by a core reset and by every host access to a residual bank, read
+or write, in the cycle in which the access is issued. A host read loads
+its word into the bank's capture register and would replace a node of the
+kept cell (DR-41). A host write must reach every shot whose read comes
+after it. The compare takes the shot's own map (``MAP_SEL`` at a field
+start, the active map otherwise), so a map switch refuses the reuse
+without a clear of its own.
+
+The interface lets a write to the active map reach a shot's read either
+way (Interface Specification, section 6.1). With reuse, a shot issued
+after a host write is issued finds the valid bit cleared and reads the
+banks, and a shot that reuses its nodes was issued before the write, so
+each shot sees exactly the nodes that A1 gives it. A host access still
+waits for a cycle with no shot at the interpolator, so the host port's
+timing is unchanged.
+
+The compare works on the raw grid index, not on the saturated cell
+index, to stay off the saturation path. Half-index 15 holds only cell 30,
+so a key of 15 matches both cell 30 and the last 1/32 of the axis, which
+the interpolator maps to cell 30. The unit's internal ``bank_rdata``,
+which ORs the capture words under a capture flag, reads 0 in the cycle
+after a reused shot where A1's shows the words. The top samples it only
+with ``bank_done``, so no block output changes.
+
+13.4 Timing of the reuse compare
+--------------------------------
+
+The compare adds six cells after the input queue's head multiplexer on
+the path to the bank enable registers: a 4-bit equality on each axis,
+the parity term, the map term, the valid bit and the enable's OR with the
+host select. In the C1 netlist before layout the enable's input arrives
+at 2.57 ns, against 2.42 ns for the bank address registers beside it. In
+C0's routed layout the head-to-address paths kept +0.884 ns at the slow
+corner. The compare therefore acts in the issue cycle, and the fallback
+of the plan (a registered cell, with A_MEN gated behind the enable
+register) is not needed. The screen of section 13.6 reads the class
+``bank enables`` for it.

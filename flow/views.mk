@@ -70,6 +70,13 @@ VIEWS_RULES_c0     ?= $(FAST_KIT)/IHP_rcx_patterns.rules
 VIEWS_SDC_c0_func  ?= $(BUILD)/views_b0_sdc/dcu_b0_func.sdc
 VIEWS_SDC_c0_shift ?= $(BUILD)/views_b0_sdc/dcu_b0_shift.sdc
 
+VIEWS_SOURCE_c1    ?= $(C1_HOLD_RESULTS)
+VIEWS_DIR_c1       ?= $(BUILD)/views_c1
+VIEWS_RC_c1        ?= $(FAST_KIT)/setRC.tcl
+VIEWS_RULES_c1     ?= $(FAST_KIT)/IHP_rcx_patterns.rules
+VIEWS_SDC_c1_func  ?= $(BUILD)/views_b0_sdc/dcu_b0_func.sdc
+VIEWS_SDC_c1_shift ?= $(BUILD)/views_b0_sdc/dcu_b0_shift.sdc
+
 # Revision B0's modes hold its spare flop regions' gates open for
 # timing, so its views read the regions' constraints joined ahead of
 # each mode's, as sign-off reads them.
@@ -96,7 +103,7 @@ VIEWS_WORK      := $(VIEWS_DIR)/work
 VIEWS_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 VIEWS_SRAMS    ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 
-# Revision C0's macros
+# Revisions C0's and C1's macros
 VIEWS_SRAMS_c0 := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
 views_libs = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_$(1).lib \
@@ -246,7 +253,7 @@ views_args = VIEWS_LEVEL=$(1) \
              $(foreach mode,$(VIEWS_MODES),VIEWS_SDC_$(mode)=$(VIEWS_SDC_$(1)_$(mode)))
 
 .PHONY: eco-views eco-views-check fast-views fast-views-check a1-views a1-views-check b0-views b0-views-check \
-        compact-views compact-views-check c0-views c0-views-check handoff-check
+        compact-views compact-views-check c0-views c0-views-check c1-views c1-views-check handoff-check
 eco-views:
 	$(MAKE) views $(call views_args,eco)
 
@@ -283,5 +290,11 @@ c0-views:
 c0-views-check:
 	$(MAKE) views-check $(call views_args,c0) VIEWS_SRAMS="$(VIEWS_SRAMS_c0)"
 
+c1-views:
+	$(MAKE) views $(call views_args,c1) VIEWS_SRAMS="$(VIEWS_SRAMS_c0)"
+
+c1-views-check:
+	$(MAKE) views-check $(call views_args,c1) VIEWS_SRAMS="$(VIEWS_SRAMS_c0)"
+
 handoff-check: views-check eco-views-check fast-views-check a1-views-check b0-views-check compact-views-check \
-               c0-views-check
+               c0-views-check c1-views-check

@@ -115,12 +115,16 @@ set lag [cells_matching {u_lag.lag_section* u_lag.u_settle.* u_lag.output_settle
 set jump [cells_matching {u_lag.u_settle.jump_length*}]
 # Queue gate enables: the GATE pins of both queues' clock gates
 set gates [get_pins -quiet {u_in_queue.*u_gate_*/GATE u_out_queue.*u_gate_*/GATE}]
+# Bank enables: into the residual banks' enable registers, where C1's
+# reuse compare ends
+set enables [cells_matching {u_residual.g_bank*.enable*}]
 
 set classes [list \
   "lag loop"            [worst -from $lag -to $lag] [llength $lag] \
   "jump length"         [expr {min([worst -to $jump], [worst -from $jump])}] [llength $jump] \
   "queue gate enables"  [worst -to $gates] [llength $gates] \
-  "macro read paths"    [worst -from $lead_pins] [llength $lead_pins]]
+  "macro read paths"    [worst -from $lead_pins] [llength $lead_pins] \
+  "bank enables"        [worst -to $enables] [llength $enables]]
 
 report_worst_slack -max -digits 3
 report_tns -digits 3

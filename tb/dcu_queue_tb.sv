@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// dcu_queue_tb.sv    Lockstep bench of the C0 and released queues
+// dcu_queue_tb.sv    Lockstep bench of the single-port and released queues
 // ----------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -18,6 +18,7 @@ module dcu_queue_lane #(
     input  int unsigned seed,
     input  int          cycles,
     input  int          edge_count,
+    input  bit          bypass,
     output logic        done,
     output int          failures
 );
@@ -37,6 +38,9 @@ module dcu_queue_lane #(
     localparam int PHASE_FAST   = 5;
     localparam int PHASE_STALLS = 6;
 
+    // Directed cases are repeated with each delay of a marked gap
+    localparam int DELAY_MAX = 5;
+
     // ==================================================================
     // Queues
     // ==================================================================
@@ -48,8 +52,8 @@ module dcu_queue_lane #(
     logic        head_ready;
     logic        ref_head_valid;
     logic [63:0] ref_head_data;
-    logic        c0_head_valid;
-    logic [63:0] c0_head_data;
+    logic        queue_head_valid;
+    logic [63:0] queue_head_data;
 
     dcu_shot_queue_ref u_ref (
         .clk        (clk),
@@ -65,15 +69,15 @@ module dcu_queue_lane #(
 
     dcu_shot_queue #(
         .BANKS (BANKS)
-    ) u_c0 (
+    ) u_queue (
         .clk        (clk),
         .rst_n      (rst_n),
         .scan_en    (1'b0),
         .push_valid (push_valid),
         .push_next  (push_next),
         .push_data  (push_data),
-        .head_valid (c0_head_valid),
-        .head_data  (c0_head_data),
+        .head_valid (queue_head_valid),
+        .head_data  (queue_head_data),
         .head_ready (head_ready)
     );
 
@@ -83,23 +87,23 @@ module dcu_queue_lane #(
 
     logic [9:0]  ref_write_pointer;
     logic [9:0]  ref_read_pointer;
-    logic [9:0]  c0_write_pointer;
-    logic [9:0]  c0_read_pointer;
-    logic        c0_read_now;
-    logic        c0_held_valid;
-    logic        c0_held_bank;
-    logic [8:0]  c0_held_address;
-    logic [63:0] c0_held_word;
+    logic [9:0]  queue_write_pointer;
+    logic [9:0]  queue_read_pointer;
+    logic        queue_read_now;
+    logic        queue_held_valid;
+    logic        queue_held_bank;
+    logic [8:0]  queue_held_address;
+    logic [63:0] queue_held_word;
 
-    assign ref_write_pointer = u_ref.write_pointer;
-    assign ref_read_pointer  = u_ref.read_pointer;
-    assign c0_write_pointer  = u_c0.write_pointer;
-    assign c0_read_pointer   = u_c0.read_pointer;
-    assign c0_read_now       = u_c0.read_now;
-    assign c0_held_valid     = u_c0.held_valid;
-    assign c0_held_bank      = u_c0.held_bank;
-    assign c0_held_address   = u_c0.held_address;
-    assign c0_held_word      = u_c0.held_word;
+    assign ref_write_pointer   = u_ref.write_pointer;
+    assign ref_read_pointer    = u_ref.read_pointer;
+    assign queue_write_pointer = u_queue.write_pointer;
+    assign queue_read_pointer  = u_queue.read_pointer;
+    assign queue_read_now      = u_queue.read_now;
+    assign queue_held_valid    = u_queue.held_valid;
+    assign queue_held_bank     = u_queue.held_bank;
+    assign queue_held_address  = u_queue.held_address;
+    assign queue_held_word     = u_queue.held_word;
 
     // Macro pins, bank 1 unused with one bank
     logic [1:0]       bank_clock;
@@ -110,20 +114,20 @@ module dcu_queue_lane #(
     logic [1:0][63:0] bank_data;
 
     if (BANKS == 2) begin : g_two_banks
-        assign bank_clock   = {u_c0.g_banks.u_bank1.u_macro.A_CLK,  u_c0.g_banks.u_bank0.u_macro.A_CLK};
-        assign bank_enable  = {u_c0.g_banks.u_bank1.u_macro.A_MEN,  u_c0.g_banks.u_bank0.u_macro.A_MEN};
-        assign bank_write   = {u_c0.g_banks.u_bank1.u_macro.A_WEN,  u_c0.g_banks.u_bank0.u_macro.A_WEN};
-        assign bank_read    = {u_c0.g_banks.u_bank1.u_macro.A_REN,  u_c0.g_banks.u_bank0.u_macro.A_REN};
-        assign bank_address = {{1'b0, u_c0.g_banks.u_bank1.u_macro.A_ADDR},
-                               {1'b0, u_c0.g_banks.u_bank0.u_macro.A_ADDR}};
-        assign bank_data    = {u_c0.g_banks.u_bank1.u_macro.A_DIN,  u_c0.g_banks.u_bank0.u_macro.A_DIN};
+        assign bank_clock   = {u_queue.g_banks.u_bank1.u_macro.A_CLK,  u_queue.g_banks.u_bank0.u_macro.A_CLK};
+        assign bank_enable  = {u_queue.g_banks.u_bank1.u_macro.A_MEN,  u_queue.g_banks.u_bank0.u_macro.A_MEN};
+        assign bank_write   = {u_queue.g_banks.u_bank1.u_macro.A_WEN,  u_queue.g_banks.u_bank0.u_macro.A_WEN};
+        assign bank_read    = {u_queue.g_banks.u_bank1.u_macro.A_REN,  u_queue.g_banks.u_bank0.u_macro.A_REN};
+        assign bank_address = {{1'b0, u_queue.g_banks.u_bank1.u_macro.A_ADDR},
+                               {1'b0, u_queue.g_banks.u_bank0.u_macro.A_ADDR}};
+        assign bank_data    = {u_queue.g_banks.u_bank1.u_macro.A_DIN,  u_queue.g_banks.u_bank0.u_macro.A_DIN};
     end else begin : g_one_bank
-        assign bank_clock   = {1'b0,   u_c0.g_single.u_ram.u_macro.A_CLK};
-        assign bank_enable  = {1'b0,   u_c0.g_single.u_ram.u_macro.A_MEN};
-        assign bank_write   = {1'b0,   u_c0.g_single.u_ram.u_macro.A_WEN};
-        assign bank_read    = {1'b0,   u_c0.g_single.u_ram.u_macro.A_REN};
-        assign bank_address = {9'd0,   u_c0.g_single.u_ram.u_macro.A_ADDR};
-        assign bank_data    = {64'd0,  u_c0.g_single.u_ram.u_macro.A_DIN};
+        assign bank_clock   = {1'b0,   u_queue.g_single.u_ram.u_macro.A_CLK};
+        assign bank_enable  = {1'b0,   u_queue.g_single.u_ram.u_macro.A_MEN};
+        assign bank_write   = {1'b0,   u_queue.g_single.u_ram.u_macro.A_WEN};
+        assign bank_read    = {1'b0,   u_queue.g_single.u_ram.u_macro.A_REN};
+        assign bank_address = {9'd0,   u_queue.g_single.u_ram.u_macro.A_ADDR};
+        assign bank_data    = {64'd0,  u_queue.g_single.u_ram.u_macro.A_DIN};
     end
 
     function automatic logic bank_of(logic [8:0] address);
@@ -148,9 +152,37 @@ module dcu_queue_lane #(
     int          pushes;
     int          pops;
     int          peak_shots;
-    int          peak_c0_words;
+    int          peak_queue_words;
     int          peak_ref_words;
     bit          started;
+
+    // Directed cases as seen at the ports, counted in the directed phase
+    int          directed_cases;
+    int          directed_end;
+    int          empty_pushes;
+    int          stored_pushes;
+    int          held_pushes;
+    int          busy_pushes;
+    int          pop_pushes;
+    int          refill_pushes;
+    int          reset_pushes;
+    int          unread_resets;
+    int          head_resets;
+    int          held_head_pops;
+
+    // Bypass rule of revision C1, modelled in both configurations
+    int          bypass_cases;
+    int          bypass_taken;
+    int          refused_stored;
+    int          refused_busy;
+    int          refused_held;
+    int          read_pushes;
+    bit          model_busy;
+    bit          model_unread;
+    logic [9:0]  model_pointer;
+    int          model_number;
+    int          pushed_number;
+    int          popped_number;
 
     task automatic fail(string message);
         failures++;
@@ -201,10 +233,30 @@ module dcu_queue_lane #(
     int unsigned shot_number;
     logic [63:0] announced_word;
 
+    // Directed script: one character a cycle
+    //   pushes   p push_next, x core reset, . nothing
+    //   readies  r ready, i the issue's head_ready, . not ready
+    // A star in either stands for the delay of the current repeat.
+    bit          directed;
+    string       script_pushes;
+    string       script_readies;
+    int          script_position;
+    int          script_case;
+    int          script_delay;
+    int          quiet_cycles;
+
     // Reference scoreboard
     logic [63:0] expected [0:1023];
     int          expected_head;
     int          expected_tail;
+
+    // Per word: pushed into an empty queue, pushed behind while at the head
+    bit          into_empty  [0:1023];
+    bit          pushed_past [0:1023];
+    int          head_stall;
+    bit          last_head_valid;
+    bit          last_pop_empty;
+    int          since_reset;
 
     // ------------------------------------------------------------------
     // Phase choice
@@ -330,6 +382,191 @@ module dcu_queue_lane #(
     endtask
 
     // ------------------------------------------------------------------
+    // Directed cases
+    // ------------------------------------------------------------------
+
+    // Cases of the bypass rule, each from an empty queue. On the output
+    // side pushes stay four edges apart and the head is taken whenever
+    // the output register is free, so readies there drive output_ready.
+    function automatic bit script_of(int number, output string pushes, output string readies);
+        pushes  = "";
+        readies = "";
+        if (INPUT_SIDE) begin
+            case (number)
+                // Push into an empty queue, popped at once
+                0:  begin pushes = "p";              readies = "....rrrr"; end
+                // Second push before, at and after the first word's capture
+                1:  begin pushes = "p*p";            readies = "..........rrrrrrrr"; end
+                // Pushes behind a bypassed word, then one while words are
+                // stored and the bypass is free
+                2:  begin pushes = "ppp...*p";       readies = "....r......*rrrrrrrr"; end
+                // Back-to-back pushes from empty: a held write, then a push
+                // while it is held
+                3:  begin pushes = "pppppppp*pp";    readies = "rrrrrrrrrrrrrrrrrrrr"; end
+                // Pop of the bypassed word and a push at the same edge
+                4:  begin pushes = "p...*p";         readies = ".....*r....rrrr"; end
+                // Push into the queue emptied by the bypassed word's pop
+                5:  begin pushes = "p...*p";         readies = "....*r....rrrr"; end
+                // Core reset with the bypassed word pushed, unread, being
+                // read, at the head and held there; then a push into the
+                // empty queue
+                6:  begin pushes = "p*x..p";         readies = "...*rrrrrrrrr"; end
+                // Push in the first cycle after a reset, also with the
+                // bypass busy before it
+                7:  begin pushes = "xp";             readies = "....rrrr"; end
+                8:  begin pushes = "p...*xp";        readies = ".....*..rrrrrr"; end
+                // Head held after a bypass, with pushes while it waits
+                9:  begin pushes = "p....*p....p";   readies = "..............*rrrrrrrrrr"; end
+                10: begin pushes = "p....p*p";       readies = "....r...*.r.r.r.rrrrrrrr"; end
+                // Accepts at edges 0, 1, 4 and 9 under the issue's pops
+                11: begin pushes = "pp..p....p";     readies = "iiiiiiiiiiiiiiiiiiiiiiiiiiii"; end
+                12: begin pushes = "pp.*.p....p";    readies = "..i.iiiiiiii*iiiiiiiiiiiiiiii"; end
+                default: return 1'b0;
+            endcase
+        end else begin
+            case (number)
+                // Push into an empty queue, output ready
+                0:  begin pushes = "p";                   readies = "rrrrrrrr"; end
+                // Output register full: A bypassed and held at the head,
+                // B pushed while it waits
+                1:  begin pushes = "p...p...*p";          readies = "..............*rrrrrrrrrr"; end
+                2:  begin pushes = "p...p*...p...p";      readies = "...................*rrrrrrrrrrr"; end
+                // Words stored behind the held head, one pop frees the
+                // bypass, then a push while words are stored
+                3:  begin pushes = "p...p...p...p....*p"; readies = "................r............rrrrrrrrrrrrrr"; end
+                // Pop of the bypassed word and a push at the same edge
+                4:  begin pushes = "p...p......*p";       readies = "...........*rrrrrrrr"; end
+                // Push into the queue emptied by the bypassed word's pop
+                5:  begin pushes = "p...p........*p";     readies = "...........*rrrrrrrr"; end
+                // Core reset at each step of a bypassed word, then a push
+                6:  begin pushes = "p...p*x...p";         readies = "...........*rrrrrrrr"; end
+                // Push in the first cycle after a reset, also with the
+                // bypass busy before it
+                7:  begin pushes = "xp";                  readies = "rrrrrrrr"; end
+                8:  begin pushes = "p...p...*xp";         readies = "...........*rrrrrrrr"; end
+                // Stalls in runs behind a bypassed head
+                9:  begin pushes = "p...p...p...p...p";   readies = "....*r.r..r...r....rrrrrrrr"; end
+                // A bypassed while the head holds a word from the bank, read
+                // at that word's pop with a push at the same edge
+                10: begin pushes = "p...p...p...........p*...p";
+                          readies = "................r.......*r.........rrrrrrrr"; end
+                default: return 1'b0;
+            endcase
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic string expand(string text, int delay);
+        string result;
+
+        result = "";
+        for (int k = 0; k < text.len(); k++) begin
+            if (text[k] == "*")
+                for (int d = 0; d < delay; d++)
+                    result = {result, "."};
+            else
+                result = {result, string'(text[k])};
+        end
+        return result;
+    endfunction
+
+    function automatic bit has_delay(int number);
+        string pushes;
+        string readies;
+
+        void'(script_of(number, pushes, readies));
+        for (int k = 0; k < pushes.len(); k++)
+            if (pushes[k] == "*")
+                return 1'b1;
+        for (int k = 0; k < readies.len(); k++)
+            if (readies[k] == "*")
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // One cycle of the directed phase. Between cases the queue is drained
+    // with the consumer ready and no push.
+    task automatic directed_cycle();
+        byte push_code;
+        byte ready_code;
+        int  length;
+
+        if (script_position < 0) begin
+            rst_n      = 1'b1;
+            push_valid = push_next;
+            push_data  = push_next ? announced_word : {random32(), random32()};
+            push_next  = 1'b0;
+            since_push++;
+            output_ready = 1'b1;
+            head_ready   = INPUT_SIDE ? 1'b1 : !output_valid;
+            if (outstanding != 0 || push_valid || ref_head_valid !== 1'b0 || output_valid) begin
+                quiet_cycles = 0;
+                return;
+            end
+            quiet_cycles++;
+            if (quiet_cycles < 4)
+                return;
+
+            // Next case, or the next delay of this one
+            if (script_delay < DELAY_MAX && has_delay(script_case)) begin
+                script_delay++;
+            end else begin
+                script_case++;
+                script_delay = 0;
+            end
+            if (!script_of(script_case, script_pushes, script_readies)) begin
+                directed     = 1'b0;
+                directed_end = edge_count;
+                return;
+            end
+            directed_cases++;
+            script_pushes   = expand(script_pushes, script_delay);
+            script_readies  = expand(script_readies, script_delay);
+            script_position = 0;
+        end
+
+        length     = (script_pushes.len() > script_readies.len()) ? script_pushes.len() : script_readies.len();
+        push_code  = (script_position < script_pushes.len()) ? script_pushes[script_position] : ".";
+        ready_code = (script_position < script_readies.len()) ? script_readies[script_position] : ".";
+        script_position++;
+        if (script_position >= length)
+            script_position = -1;
+
+        since_push++;
+        if (push_code == "x") begin
+            rst_n      = 1'b0;
+            push_next  = 1'b0;
+            push_valid = 1'b0;
+            head_ready = 1'b0;
+            return;
+        end
+        rst_n = 1'b1;
+
+        push_valid = push_next;
+        push_data  = push_next ? announced_word : {random32(), random32()};
+        push_next  = (push_code == "p");
+        if (push_next) begin
+            if (!INPUT_SIDE && since_push < 4)
+                fail($sformatf("directed case %0d pushes %0d edges after the last push", script_case, since_push));
+            shot_number++;
+            announced_word = {random32(), shot_number};
+            since_push     = 0;
+        end
+
+        if (INPUT_SIDE) begin
+            if (ready_code == "r")
+                head_ready = 1'b1;
+            else if (ready_code == "i")
+                head_ready = issue_ready();
+            else
+                head_ready = 1'b0;
+        end else begin
+            output_ready = (ready_code == "r");
+            head_ready   = !output_valid;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
     // Driver
     // ------------------------------------------------------------------
 
@@ -347,7 +584,7 @@ module dcu_queue_lane #(
         pushes            = 0;
         pops              = 0;
         peak_shots        = 0;
-        peak_c0_words     = 0;
+        peak_queue_words  = 0;
         peak_ref_words    = 0;
         expected_head     = 0;
         expected_tail     = 0;
@@ -364,6 +601,37 @@ module dcu_queue_lane #(
         outstanding       = 0;
         reset_on_hold     = 1'b0;
         shot_number       = 0;
+        directed          = 1'b1;
+        directed_cases    = 0;
+        directed_end      = 0;
+        script_position   = -1;
+        script_case       = -1;
+        script_delay      = 0;
+        quiet_cycles      = 0;
+        empty_pushes      = 0;
+        stored_pushes     = 0;
+        held_pushes       = 0;
+        busy_pushes       = 0;
+        pop_pushes        = 0;
+        refill_pushes     = 0;
+        reset_pushes      = 0;
+        unread_resets     = 0;
+        head_resets       = 0;
+        held_head_pops    = 0;
+        bypass_cases      = 0;
+        bypass_taken      = 0;
+        refused_stored    = 0;
+        refused_busy      = 0;
+        refused_held      = 0;
+        read_pushes       = 0;
+        model_busy        = 1'b0;
+        model_unread      = 1'b0;
+        model_pointer     = '0;
+        model_number      = -1;
+        head_stall        = 0;
+        last_head_valid   = 1'b0;
+        last_pop_empty    = 1'b0;
+        since_reset       = 0;
 
         wait (start);
         random_state = {32'h9e37_79b9 ^ 32'(BANKS), seed} ^ 64'h5851_f42d_4c95_7f2d;
@@ -377,7 +645,19 @@ module dcu_queue_lane #(
 
         forever begin
             @(negedge clk);
-            if (edge_count >= cycles) begin
+
+            // Directed cases first, then random traffic for the given cycles
+            if (directed) begin
+                if (rst_n || reset_left <= 0) begin
+                    directed_cycle();
+                    if (directed)
+                        continue;
+                end else begin
+                    reset_left--;
+                    continue;
+                end
+            end
+            if (edge_count >= directed_end + cycles) begin
                 done = 1'b1;
                 break;
             end
@@ -391,7 +671,7 @@ module dcu_queue_lane #(
             end
 
             // Core reset in the cycle of a held write, before it lands
-            if (reset_on_hold && c0_held_valid === 1'b1) begin
+            if (reset_on_hold && queue_held_valid === 1'b1) begin
                 reset_on_hold = 1'b0;
                 hold_resets++;
                 start_reset();
@@ -463,13 +743,13 @@ module dcu_queue_lane #(
         before_output_ready   = output_ready;
         before_ref_head_valid = ref_head_valid;
         before_ref_head_data  = ref_head_data;
-        before_write_pointer  = c0_write_pointer;
-        before_read_pointer   = c0_read_pointer;
-        before_read_now       = c0_read_now;
-        before_held_valid     = c0_held_valid;
-        before_held_bank      = c0_held_bank;
-        before_held_address   = c0_held_address;
-        before_held_word      = c0_held_word;
+        before_write_pointer  = queue_write_pointer;
+        before_read_pointer   = queue_read_pointer;
+        before_read_now       = queue_read_now;
+        before_held_valid     = queue_held_valid;
+        before_held_bank      = queue_held_bank;
+        before_held_address   = queue_held_address;
+        before_held_word      = queue_held_word;
         before_enable         = bank_enable;
         before_write          = bank_write;
         before_read           = bank_read;
@@ -482,11 +762,11 @@ module dcu_queue_lane #(
         if (started) begin
             compare_ports();
             check_occupancy();
-            if (!rst_n && c0_held_valid !== 1'b0)
-                fail($sformatf("held write survives core reset (held_valid %b)", c0_held_valid));
-            if (rst_n && $isunknown({c0_read_now, c0_held_valid, c0_write_pointer, c0_read_pointer}))
+            if (!rst_n && queue_held_valid !== 1'b0)
+                fail($sformatf("held write survives core reset (held_valid %b)", queue_held_valid));
+            if (rst_n && $isunknown({queue_read_now, queue_held_valid, queue_write_pointer, queue_read_pointer}))
                 fail($sformatf("unknown state: read_now %b, held_valid %b, write_pointer %h, read_pointer %h",
-                               c0_read_now, c0_held_valid, c0_write_pointer, c0_read_pointer));
+                               queue_read_now, queue_held_valid, queue_write_pointer, queue_read_pointer));
         end
     end
 
@@ -494,30 +774,30 @@ module dcu_queue_lane #(
         compared_edges++;
         if ($isunknown(ref_head_valid) || (ref_head_valid && $isunknown(ref_head_data)))
             fail($sformatf("reference head unknown: valid %b, data %h", ref_head_valid, ref_head_data));
-        if (c0_head_valid !== ref_head_valid)
-            fail($sformatf("head_valid %b, reference %b", c0_head_valid, ref_head_valid));
-        else if (ref_head_valid === 1'b1 && c0_head_data !== ref_head_data)
-            fail($sformatf("head_data %h, reference %h", c0_head_data, ref_head_data));
-        else if (c0_head_data !== ref_head_data)
+        if (queue_head_valid !== ref_head_valid)
+            fail($sformatf("head_valid %b, reference %b", queue_head_valid, ref_head_valid));
+        else if (ref_head_valid === 1'b1 && queue_head_data !== ref_head_data)
+            fail($sformatf("head_data %h, reference %h", queue_head_data, ref_head_data));
+        else if (queue_head_data !== ref_head_data)
             idle_differences++;
     endtask
 
     task automatic check_occupancy();
-        int c0_words;
+        int queue_words;
         int ref_words;
 
-        c0_words  = int'(10'(c0_write_pointer - c0_read_pointer));
-        ref_words = int'(10'(ref_write_pointer - ref_read_pointer));
-        if (c0_words > peak_c0_words)
-            peak_c0_words = c0_words;
+        queue_words = int'(10'(queue_write_pointer - queue_read_pointer));
+        ref_words   = int'(10'(ref_write_pointer - ref_read_pointer));
+        if (queue_words > peak_queue_words)
+            peak_queue_words = queue_words;
         if (ref_words > peak_ref_words)
             peak_ref_words = ref_words;
         if (outstanding > peak_shots)
             peak_shots = outstanding;
 
-        if (rst_n && c0_words > USER_LIMIT)
+        if (rst_n && queue_words > USER_LIMIT)
             fail($sformatf("queue holds %0d words (write_pointer %h, read_pointer %h)",
-                           c0_words, c0_write_pointer, c0_read_pointer));
+                           queue_words, queue_write_pointer, queue_read_pointer));
         if (rst_n && ref_words > USER_LIMIT)
             fail($sformatf("reference holds %0d words", ref_words));
         if (outstanding > USER_LIMIT)
@@ -529,10 +809,141 @@ module dcu_queue_lane #(
     // ------------------------------------------------------------------
 
     always @(posedge sample_after) begin
+        bypass_edge();
         if (started && before_rst_n && rst_n)
             check_hold_rule();
+        count_cases();
         update_state();
+        update_bypass();
     end
+
+    // ------------------------------------------------------------------
+    // Bypass rule
+    // ------------------------------------------------------------------
+
+    // A push is bypassed when no word is stored, no write is held and the
+    // bypass register is free. The register stays busy until its word is
+    // popped, and the read scheduled for that word takes no bank. The rule
+    // is modelled in both configurations, and only the bypass
+    // configuration must follow it at its macros.
+    bit bypass_push;
+    bit bypass_read;
+
+    task automatic bypass_edge();
+        bypass_push = before_rst_n && before_push_valid && before_write_pointer == before_read_pointer
+                      && !before_held_valid && !model_busy;
+        bypass_read = before_rst_n && before_read_now && model_unread;
+        if (bypass_read && before_read_pointer !== model_pointer)
+            fail($sformatf("read of address %h while the bypassed word of address %h is unread",
+                           before_read_pointer, model_pointer));
+
+        if (!before_rst_n || !before_push_valid || !directed)
+            return;
+        if (bypass_read)
+            read_pushes++;
+        if (bypass_push)
+            bypass_cases++;
+        else if (before_held_valid)
+            refused_held++;
+        else if (model_busy)
+            refused_busy++;
+        else
+            refused_stored++;
+    endtask
+
+    task automatic update_bypass();
+        if (!before_rst_n) begin
+            model_busy   = 1'b0;
+            model_unread = 1'b0;
+            model_number = -1;
+            return;
+        end
+        if (bypass_read)
+            model_unread = 1'b0;
+        if (model_busy && before_ref_head_valid && before_head_ready && popped_number == model_number)
+            model_busy = 1'b0;
+        if (bypass_push) begin
+            model_busy    = 1'b1;
+            model_unread  = 1'b1;
+            model_pointer = before_write_pointer;
+            model_number  = pushed_number;
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // Directed cases seen at the ports
+    // ------------------------------------------------------------------
+
+    task automatic count_cases();
+        int  words;
+        bit  pop;
+        bit  alone_bypassed;
+
+        words         = (expected_tail - expected_head + 1024) % 1024;
+        pop           = before_ref_head_valid && before_head_ready;
+        pushed_number = expected_tail;
+        popped_number = expected_head;
+
+        // Only the directed phase counts, so that random traffic cannot
+        // stand in for a case that a script missed
+        if (!directed)
+            return;
+
+        if (!before_rst_n) begin
+            // The first reset cycle, with the word that was alone in the queue
+            if (since_reset > 0 && words == 1 && into_empty[expected_head]) begin
+                if (last_head_valid)
+                    head_resets++;
+                else
+                    unread_resets++;
+            end
+            since_reset     = 0;
+            last_head_valid = 1'b0;
+            last_pop_empty  = 1'b0;
+            head_stall      = 0;
+            return;
+        end
+        since_reset++;
+
+        if (before_push_next && since_reset == 1)
+            reset_pushes++;
+
+        alone_bypassed = words == 1 && into_empty[expected_head];
+        if (before_push_valid) begin
+            into_empty[expected_tail]  = (words == 0);
+            pushed_past[expected_tail] = 1'b0;
+            if (words == 0)
+                empty_pushes++;
+            if (words == 0 && last_pop_empty)
+                refill_pushes++;
+            if (words >= 2)
+                stored_pushes++;
+            if (before_held_valid)
+                held_pushes++;
+            if (alone_bypassed && !pop)
+                busy_pushes++;
+            if (alone_bypassed && pop)
+                pop_pushes++;
+            if (words >= 1 && before_ref_head_valid)
+                pushed_past[expected_head] = 1'b1;
+        end
+
+        // A word pushed into an empty queue, held at the head for two
+        // cycles or more with a push behind it, then popped
+        last_pop_empty = 1'b0;
+        if (pop) begin
+            if (into_empty[expected_head] && pushed_past[expected_head] && head_stall >= 2)
+                held_head_pops++;
+            last_pop_empty = into_empty[expected_head];
+            head_stall     = 0;
+        end else if (before_ref_head_valid) begin
+            head_stall++;
+        end
+
+        // The head as it stands after this edge, before a reset that may
+        // fall in the next cycle
+        last_head_valid = (ref_head_valid === 1'b1);
+    endtask
 
     task automatic update_state();
         bit pop;
@@ -583,6 +994,8 @@ module dcu_queue_lane #(
         logic [1:0] access;
         logic [1:0] writes;
         logic [1:0] reads;
+        bit         taken_push;
+        bit         taken_read;
 
         // An access is a clock pulse with the enable set before it
         access = bank_clock & before_enable;
@@ -592,15 +1005,23 @@ module dcu_queue_lane #(
 
         read_bank  = bank_of(before_read_pointer[8:0]);
         write_bank = bank_of(before_write_pointer[8:0]);
-        conflict   = before_push_valid && before_read_now && read_bank == write_bank;
+        taken_push = bypass && bypass_push;
+        taken_read = bypass && bypass_read;
+        conflict   = before_push_valid && !taken_push && before_read_now && !taken_read && read_bank == write_bank;
 
         if (before_held_valid)
             held_writes++;
         if (conflict)
             conflicts++;
+        if (taken_push)
+            bypass_taken++;
 
-        // A read takes its bank's port
-        if (before_read_now) begin
+        // A read takes its bank's port, unless it is the bypassed word's
+        for (int bank = 0; bank < BANKS; bank++)
+            if (reads[bank] && !(before_read_now && !taken_read && bank == read_bank))
+                fail($sformatf("unexpected read of row %h of bank %0d (read_now %b, bypassed word unread %b)",
+                               before_address[bank], bank, before_read_now, model_unread));
+        if (before_read_now && !taken_read) begin
             if (!reads[read_bank] || before_address[read_bank] !== row_of(before_read_pointer[8:0]))
                 fail($sformatf("read of address %h not on bank %0d: clock %b, A_MEN %b, A_WEN %b, A_REN %b, A_ADDR %h",
                                before_read_pointer[8:0], read_bank, bank_clock[read_bank],
@@ -626,24 +1047,25 @@ module dcu_queue_lane #(
         end
 
         // A held write is never overwritten
-        if (before_held_valid && c0_held_valid !== 1'b0) begin
-            if (c0_held_word !== before_held_word || c0_held_address !== before_held_address
-                    || c0_held_bank !== before_held_bank)
+        if (before_held_valid && queue_held_valid !== 1'b0) begin
+            if (queue_held_word !== before_held_word || queue_held_address !== before_held_address
+                    || queue_held_bank !== before_held_bank)
                 fail($sformatf("held write %h to address %h overwritten by %h to address %h",
-                               before_held_word, before_held_address, c0_held_word, c0_held_address));
+                               before_held_word, before_held_address, queue_held_word, queue_held_address));
             else
                 fail($sformatf("held write %h to address %h still held after its landing edge",
                                before_held_word, before_held_address));
         end
 
-        // A write is held exactly when it meets a read of its bank
-        if (before_push_valid) begin
+        // A write is held exactly when it meets a read of its bank. A
+        // bypassed push writes no bank.
+        if (before_push_valid && !taken_push) begin
             if (conflict) begin
-                if (c0_held_valid !== 1'b1 || c0_held_word !== before_push_data
-                        || c0_held_address !== before_write_pointer[8:0] || c0_held_bank !== write_bank)
+                if (queue_held_valid !== 1'b1 || queue_held_word !== before_push_data
+                        || queue_held_address !== before_write_pointer[8:0] || queue_held_bank !== write_bank)
                     fail($sformatf("write %h to address %h met a read of bank %0d and was not held: held_valid %b, held_word %h, held_address %h, held_bank %b",
                                    before_push_data, before_write_pointer[8:0], write_bank,
-                                   c0_held_valid, c0_held_word, c0_held_address, c0_held_bank));
+                                   queue_held_valid, queue_held_word, queue_held_address, queue_held_bank));
             end else if (landed[write_bank]) begin
                 fail($sformatf("write to address %h meets the held write on bank %0d",
                                before_write_pointer[8:0], write_bank));
@@ -659,8 +1081,8 @@ module dcu_queue_lane #(
                                    before_data[write_bank]));
             end
         end
-        if (c0_held_valid === 1'b1 && !conflict)
-            fail($sformatf("write to address %h held with no read of its bank", c0_held_address));
+        if (queue_held_valid === 1'b1 && !conflict)
+            fail($sformatf("write to address %h held with no read of its bank", queue_held_address));
 
         // No other write reaches a macro
         for (int bank = 0; bank < BANKS; bank++)
@@ -677,8 +1099,15 @@ module dcu_queue_lane #(
         $display("%s (BANKS = %0d): %0d edges compared, %0d pushes, %0d pops, %0d held writes (%0d conflicts), %0d resets in traffic, %0d in a held write",
                  NAME, BANKS, compared_edges, pushes, pops, held_writes, conflicts,
                  traffic_resets, hold_resets);
-        $display("%s: peak %0d shots kept, %0d words in C0, %0d in the reference, %0d bursts from empty, %0d idle head_data differences",
-                 NAME, peak_shots, peak_c0_words, peak_ref_words, bursts_from_empty, idle_differences);
+        $display("%s: peak %0d shots kept, %0d words in the queue, %0d in the reference, %0d bursts from empty, %0d idle head_data differences",
+                 NAME, peak_shots, peak_queue_words, peak_ref_words, bursts_from_empty, idle_differences);
+        $display("%s: %0d directed cases up to edge %0d; pushes: %0d into empty, %0d behind a stored word, %0d while a write is held, %0d behind a lone word from empty, %0d at its pop, %0d right after it, %0d first after a reset",
+                 NAME, directed_cases, directed_end, empty_pushes, stored_pushes, held_pushes, busy_pushes,
+                 pop_pushes, refill_pushes, reset_pushes);
+        $display("%s: resets with a lone word from empty %0d unread, %0d at the head; %0d pops after two or more held cycles with a push behind",
+                 NAME, unread_resets, head_resets, held_head_pops);
+        $display("%s: bypass rule in the directed cases: %0d pushes to bypass, refused for %0d stored, %0d busy, %0d held, %0d at a bypassed word's read; %0d bypassed in all",
+                 NAME, bypass_cases, refused_stored, refused_busy, refused_held, read_pushes, bypass_taken);
 
         // The traffic must reach the cases that the hold rule is about
         if (!done)
@@ -693,6 +1122,32 @@ module dcu_queue_lane #(
             fail($sformatf("queue filled to %0d shots, not %0d", peak_shots, USER_LIMIT));
         if (INPUT_SIDE && bursts_from_empty < 1)
             fail("no back-to-back input from an empty queue");
+
+        // The directed cases must have met the bypass rule's cases
+        need(empty_pushes, 20, "pushes into an empty queue");
+        need(stored_pushes, 5, "pushes with a word stored behind the head");
+        need(busy_pushes, 10, "pushes while the only word was pushed into the empty queue");
+        need(pop_pushes, 2, "pushes at the pop of a word pushed into the empty queue");
+        need(refill_pushes, 2, "pushes into the queue emptied by that pop");
+        need(reset_pushes, 2, "pushes in the first cycle after a reset");
+        need(unread_resets, 2, "resets before a word pushed into the empty queue reached the head");
+        need(head_resets, 2, "resets with that word at the head");
+        need(held_head_pops, 5, "pops after two cycles at the head of a word pushed into the empty queue, with a push behind it");
+        need(bypass_cases, 20, "pushes to be bypassed");
+        need(refused_stored, 5, "bypass refused with a word stored");
+        need(refused_busy, 5, "bypass refused with the bypass register busy");
+        need(read_pushes, 1, "pushes at the read of a bypassed word");
+        if (INPUT_SIDE) begin
+            need(held_pushes, 1, "pushes while a write is held");
+            need(refused_held, 1, "bypass refused with a write held");
+        end
+        if (bypass)
+            need(bypass_taken, bypass_cases, "bypassed pushes, directed and random");
+    endtask
+
+    task automatic need(int count, int least, string what);
+        if (count < least)
+            fail($sformatf("%s: %0d, at least %0d needed", what, count, least));
     endtask
 
 endmodule
@@ -718,6 +1173,7 @@ module dcu_queue_tb;
     logic        output_done;
     int          input_failures;
     int          output_failures;
+    bit          bypass;
 
     dcu_queue_lane #(
         .BANKS (2)
@@ -729,6 +1185,7 @@ module dcu_queue_tb;
         .seed          (seed),
         .cycles        (cycles),
         .edge_count    (edge_count),
+        .bypass        (bypass),
         .done          (input_done),
         .failures      (input_failures)
     );
@@ -743,6 +1200,7 @@ module dcu_queue_tb;
         .seed          (seed),
         .cycles        (cycles),
         .edge_count    (edge_count),
+        .bypass        (bypass),
         .done          (output_done),
         .failures      (output_failures)
     );
@@ -761,6 +1219,7 @@ module dcu_queue_tb;
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("cycles=%d", cycles));
+        bypass = $test$plusargs("bypass");
 
         clk           = 1'b0;
         sample_before = 1'b0;
@@ -790,7 +1249,8 @@ module dcu_queue_tb;
 
     initial begin
         wait (start);
-        $display("queue bench: seed %0d, %0d cycles, period %0.3f ns", seed, cycles, period_ns);
+        $display("queue bench: seed %0d, %0d cycles after the directed cases, period %0.3f ns, bypass %s",
+                 seed, cycles, period_ns, bypass ? "expected" : "not expected");
 
         forever begin
             @(posedge sample_after);
@@ -816,7 +1276,7 @@ module dcu_queue_tb;
     // Watchdog
     initial begin
         wait (start);
-        #(period_ns * (cycles + 1000));
+        #(period_ns * (cycles + 20000));
         $display("BENCH FAIL");
         $error("queue bench: watchdog at %0.0f ns", $realtime);
         $finish;
