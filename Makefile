@@ -212,16 +212,16 @@ c1-unit-benches: c1-sources
 # ======================================================================
 
 # Independent levels run side by side, each step once, at pinned thread
-# counts: CI_JOBS steps at a time, each with CI_THREADS threads. The three
-# RTL sign-off runs (bench, coverage, mutants) are the longest steps and
-# start first.
-CI_JOBS    ?= 4
+# counts: CI_JOBS steps at a time, each with CI_THREADS threads. The RTL
+# sign-off runs (bench, coverage, mutants) are the longest steps and start
+# first, C1's, the longest of them, ahead of the others.
+CI_JOBS    ?= 5
 CI_THREADS ?= 4
 
 ci:
 	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-steps THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(CI_THREADS)
 
-ci-steps: bench a1-bench c0-bench c1-bench model-test a1-model-test rate-sections c1-unit-benches ci-base \
+ci-steps: c1-bench c0-bench a1-bench bench model-test a1-model-test rate-sections c1-unit-benches ci-base \
           early-eco early-fast fast-floorplan-check early-a1 b0-floorplan-check early-b0 compact-floorplan-check \
           early-compact c0-floorplan-check early-c0 c1-floorplan-check early-c1
 

@@ -7,12 +7,14 @@ Echinus-DCU Datasheet
 =====================
 
 Echinus-DCU is one flat block on IHP SG13G2 with eight SRAM macros, signed
-off at seven levels that fit one of two slots. The 120 MHz grade is
+off at eight levels that fit one of two slots. The 120 MHz grade is
 frozen on the kit as installed and then updated to the new kit by an ECO.
 The 140 MHz grade is built on the updated kit with spare cells, and its
 revisions A1 and B0 change its function and its clock power. The compact
-derivative lays B0 out in the smaller slot of a second chip, and its
-revision C0 builds the queues from single-port macros. The runs named
+derivative lays B0 out in the smaller slot of a second chip, its
+revision C0 builds the queues from single-port macros, and revision C1
+adds a queue bypass and residual node reuse to C0. Power counts the SRAM
+macros from their accesses at every level (section 11.12). The runs named
 below are recorded in ``runs/``.
 
 1 Overview of levels
@@ -32,6 +34,7 @@ The levels and the sign-off runs of their layouts are listed below.
    ``dcu_fast_b0``    140 MHz B7           Revision B0, A1 laid out for power      ``signoff/dcu_fast_b0.toml``
    ``dcu_compact``    140 MHz K2 (C10)     B0 in the compact slot                  ``signoff/dcu_compact.toml``
    ``dcu_compact_c0`` 140 MHz D4 (K3)      Compact with single-port queue macros   ``signoff/dcu_compact_c0.toml``
+   ``dcu_compact_c1`` 140 MHz G3h (K5)     C0 with queue bypass and node reuse     ``signoff/dcu_compact_c1.toml``
    ================== ======= ============ ======================================= ===============================
 
 The 120 MHz levels ``dcu`` and ``dcu_eco`` hold the RTL of commit 614bd48
@@ -75,6 +78,12 @@ sections 6 to 10).
    1.5     0d9b552 R6          7      154.8
    ======= ======= =========== ====== =======
 
+Release 1.6 is in progress. It counts the SRAM power of every level from
+the macros' accesses (section 11.12) and adds revision C1 of the compact
+(section 9), and its release run has not been made. The power figures of
+the seven released levels below come from runs P1 to P7 and W1 to W7 on
+the layouts of release 1.5, which are unchanged.
+
 Release 1.5 is commit 0d9b552. It added revision C0 of the compact
 (``dcu_compact_c0``, section 8) to the six levels of release 1.4, which
 stayed as released. The release run R6, one ``make signoff
@@ -88,7 +97,7 @@ every record passing, every own check passing, the hand-off views of all
 seven layouts built and read back, the twelve released sums equal to
 those of 1.4 and C0's equal to those of D4. At the release bars 29 of 30
 mutants were caught at every level, the survivor being
-``u_core_reset_sync.stage1`` as in 1.3 and 1.4 (section 10.7), and
+``u_core_reset_sync.stage1`` as in 1.3 and 1.4 (section 11.7), and
 C0's queue bench caught the planted write-priority fault.
 
 Release 1.4 is commit dd05470. It added the compact derivative
@@ -348,7 +357,7 @@ For the chip, B0 fits the slot of the other grades with the same ports,
 pins, outline, TopMetal1 straps and constraints, and draws 20.5 mW
 against 26.8 mW, with the SRAMs counted from their accesses. That misses
 its goal of 20.0 mW, which was set on the check's own SRAM figures
-(section 10.1), so B0 is not signed off for power. Every mask differs from the base's, so B0 is a new
+(section 11.12), so B0 is not signed off for power. Every mask differs from the base's, so B0 is a new
 all-layer tape-out, not a metal change of A1. Its clock arrivals differ
 from the base's. The core clock's register mean is 2.169 ns at the slow
 corner and the fabric clock's 1.253 ns, which the chip's balancing must
@@ -458,7 +467,7 @@ the slow corner and the fabric clock's 0.920 ns (B0: 2.169 and 1.253),
 which the chip must take from ``doc/integration.rst``, section 9. It has
 6 spare flop regions instead of 8, and draws 0.2 mW more than B0. At
 20.7 mW it misses its goal of 18.0 mW with the SRAMs counted from their
-accesses (section 10.1), so the compact is not signed off for power.
+accesses (section 11.12), so the compact is not signed off for power.
 
 8 Revision C0 of the compact (dcu_compact_c0)
 =============================================
@@ -473,7 +482,7 @@ judges C0 unchanged. The input queue alternates its words between two
 seven macros of 655,343 um2 against the compact's eight of 921,480 um2
 (Design Specification, section 12). It is held to the compact's limits,
 power at most 18.0 mW included, which it misses at 19.90 mW with the
-SRAMs counted from their accesses (section 10.1), so C0 is not signed off
+SRAMs counted from their accesses (section 11.12), so C0 is not signed off
 for power. Its layout is that of trial D4 (``runs/c0.rst``), and its
 figures below come from the sign-off run K3 of that layout and the own
 checks on K3's parasitics, and its power from run P2.
@@ -509,11 +518,75 @@ planted write-priority fault caught by the queue bench. The hand-off
 views read back at +0.383 ns of setup (func, slow) and +0.103 ns of hold
 (func, fast).
 
-9 Building and testing
-======================
+9 Revision C1 of the compact (dcu_compact_c1)
+=============================================
 
-9.1 Continuous integration
---------------------------
+Revision C1 is revision C0 with a bypass register in each shot queue and
+node reuse in the residual interpolator, which remove SRAM accesses that
+carry no new data, so that the drop-in for the compact's slot meets its
+goal of 18.0 mW with the SRAMs counted from their accesses. It keeps C0's
+macros, floorplan, outline, ports, pin positions, pin order and TopMetal1
+straps, and its ports behave as A1's cycle for cycle, so the A1 bench
+judges it unchanged (Design Specification, section 13). It is held to
+the compact's limits (``signoff/dcu_compact_c1.toml``, which includes
+``signoff/dcu_compact.limits.toml`` unchanged). Its layout is trial G3
+with the hold stage on it (``runs/c1.rst``), shown below, and its figures
+come from the sign-off run K5 of that layout, the own checks on it and
+its window run W8.
+
+.. image:: ../runs/layout_c1.png
+   :width: 360
+
+.. table:: Targets against measured results, revision C1
+
+   ========================================= ================== =========================
+   Target                                    Limit              Measured
+   ========================================= ================== =========================
+   Die area (goal)                           <= 2,640,000 um2   2,610,800 um2 (K5)
+   Power, bench workload, typical (goal)     <= 18.0 mW         16.80 mW (K5)
+   Power at the sustained rate, typical      ..                 36.5 mW (W8), IR 0.08%
+   Core clock setup slack, slow corner       >= 0 at 7.143 ns   +0.212 ns (K5)
+   Hold slack, fast corner                   >= 0               +0.112 ns (K5)
+   Sustained rate, bench workload            <= 4.0 cycles      4.0 (K5)
+   Latency into empty queues, bench          <= 28 cycles       24 (K5)
+   Core clock insertion delay (own check)    <= 2.7 ns          2.538 slow, 1.097 fast
+   SRAM clock lead over neighbours (own)     >= 0.7 ns          1.000 to 1.374
+   Static IR drop, VDD and VSS               <= 3%              0.05% (K5)
+   Ports, pins, pin order, outline (frozen)  as the compact     held (K5)
+   TopMetal1 straps (own strap check)        as the compact     63, ends within 0.41 um
+   DRC (with the extra rules) and LVS        clean              0 markers, clean (K5)
+   Scan chains, shift flush (own check)      8 chains           7 x 926 or 927 core, 103 hclk
+   Control outputs known after reset (own)   all                all, scan_out too; 64 of
+                                                                64 parked flops unknown
+   Spare cells (own spare check)             about 1%           896 of 62,530, 1.43%
+   Reach, logic cell to a cluster (own)      about 150 um       147.6 um, channel 492.4 um
+   Synthesized cells (size check)            <= 64,000          49,726 (K5)
+   ========================================= ================== =========================
+
+Other figures of K5: cell area 1,004,240 um2 at sign-off, wire length
+3,453,928 um, 0 router violations, 7 SRAM macros, 49,733 cells in the
+synthesis log, mutants and the planted bypass and host-read faults as
+``runs/c1.rst`` gives them. The worst setup path runs in the lag loop,
+from ``u_lag.lag_section[0].u_section_x.state[5]`` to its
+``state_decayed[15]``. The hand-off views read back at +0.125 ns of setup
+(func, slow) and +0.129 ns of hold (func, fast).
+
+C1 draws 16.80 mW on the bench workload, 3.10 mW below C0 and 1.20 mW
+inside the compact's goal, with its SRAM class at 1.83 mW counted from
+the accesses. Every output word takes the bypass, so the output macro is
+never enabled, and 88.7% of the shots reuse their nodes. The saving
+depends on the workload. For a field whose consecutive shots never share
+a cell, C1's power is estimated at about 18.2 mW from the access counts
+alone (each residual bank reading for every shot, 1.41 mW more), which
+would not meet the goal; a stalled output adds up to C0's 1.66 mW of the
+output macro. These are estimates from access counts, not measured runs
+(Design Specification, section 13.7).
+
+10 Building and testing
+=======================
+
+10.1 Continuous integration
+---------------------------
 
 ``make ci``, which ``.ci/run`` calls, runs the reference model's tests, the sign-off command's
 lock, design, bench, coverage and mutant checks on the RTL, the bench's
@@ -536,9 +609,12 @@ DEF. For revision C0 it builds the patched sources and runs the lock,
 design, bench, coverage and mutant checks on the C0 RTL, with the A1
 bench and the queue bench, places the C0 netlist in the compact slot, and
 runs the floorplan and scan check with C0's figures and the early check
-on its DEF. Independent steps run side by side, four at a time at four
-threads each (``CI_JOBS``, ``CI_THREADS``), the three RTL sign-off runs
-first, and no step runs twice.
+on its DEF. For revision C1 it does the same with the queue bench in its
+C1 mode, the residual bench and the access probe, and also runs the
+queue and residual benches in the simulator on their own. Independent
+steps run side by side, five at a time at four threads each
+(``CI_JOBS``, ``CI_THREADS``), the four RTL sign-off runs first (C1's
+ahead), and no step runs twice.
 
 The measured times of ``.ci/run`` on a clean checkout with an empty HOME
 are given below.
@@ -556,14 +632,19 @@ are given below.
    release 1.3  1,369 to 1,495   steps one after another
    ============ ================ =========================================
 
-9.2 Sign-off build
-------------------
+10.2 Sign-off build
+-------------------
 
 ``make signoff`` first makes the sources and netlists of every level,
-one step at a time, then builds the seven layouts three at a time at
-four threads each (``LAYOUT_JOBS``), and then runs the seven sign-off
-runs, each followed by its level's own checks, three at a time at five
-jobs each (``LEVEL_JOBS``, ``LEVEL_SIGNOFF_JOBS``). Every layout stands
+one step at a time, then builds the eight layouts three at a time at
+four threads each (``LAYOUT_JOBS``), C1's with its hold stage, and then
+runs the eight sign-off runs, each followed by its level's own checks,
+the SRAM access count and the sustained-rate power run, three at a time
+at five jobs each (``LEVEL_JOBS``, ``LEVEL_SIGNOFF_JOBS``). With
+``SIGNOFF_FLAGS=--release``, B0, the compact and C0, whose power rows are
+open, run without ``--release`` and with the release's rule deck
+(``-D decks=release``), since a release run allows nothing open, and
+end with SIGNOFF OPEN. Every layout stands
 before any sign-off starts, since the frozen start of one level is the
 routed layout of another. In all it builds the 120 MHz layout to GDS, runs its whole sign-off
 and the own checks on it, runs the kit-update ECO with its sign-off and
@@ -578,21 +659,23 @@ the A1 bench against ``flow/gate_duty.tsv``, builds the compact
 derivative to GDS with its sign-off and own checks (those of B0, with the
 compact's floorplan figures), builds revision C0 to GDS with its
 sign-off and own checks (those of the compact, with C0's floorplan
-figures and the strap check), writes the hand-off views of all seven
-layouts and reads their constraints back (``make handoff``), and prints
-the sums of the seven layouts. ``make signoff SIGNOFF_FLAGS=--release``
+figures and the strap check), builds revision C1 to GDS with its hold
+stage, its sign-off and own checks (those of C0), writes the hand-off
+views of all eight layouts and reads their constraints back (``make
+handoff``), and prints the sums of the eight layouts. ``make signoff SIGNOFF_FLAGS=--release``
 runs every level at the release bars. The layout runs at a fixed thread
 count, so a rebuild gives the same layouts.
 
 ``make compact-screen`` judges a placed floorplan trial of the compact
 at global route (overflow, the channel's nets, setup by path class), and
 with ``SCREEN_VARIANT=b0`` gives B0's figures; ``make c0-screen`` does
-the same for a trial of C0 (``C0_VARIANT``). ``make b0-region-eco``
+the same for a trial of C0 (``C0_VARIANT``), and ``make c1-screen`` for
+C1 (``C1_VARIANT``) with the bank enables as a fifth class. ``make b0-region-eco``
 runs the dry run that opens one spare region of B0 in metal, and it is
 not part of the release.
 
-9.3 Folders
------------
+10.3 Folders
+------------
 
 The repository is organized as below.
 
@@ -605,30 +688,32 @@ The repository is organized as below.
    ``tb/``          Self-checking testbench and its reference model
    ``model/``       Bit-exact reference model, its tests and the case generator
    ``tests/cases/`` Test inputs written by the project (generated stream)
-   ``designs/``     Design descriptions of the 140 MHz grade, of revisions A1
-                    and B0 and of the compact derivative
+   ``designs/``     Design descriptions of the 140 MHz grade, of revisions A1,
+                    B0, C0 and C1 and of the compact derivative
    ``constraints/`` SDC of the functional and scan-shift modes, by grade
    ``flow/``        Layout flow settings, hook scripts and hand-off views
    ``eco/``         Kit-update ECO, revision A1 (patches and metal-only stage),
-                    the B0 region dry run, and their notes
+                    the B0 region dry run, the C0 and C1 patches, C1's hold
+                    stage, and their notes
    ``scripts/``     Own checks: floorplan, scan shift, four-state reset, clock,
                     kit update, spares, hand-off SDC read-back, rate by section
-                    count; power by class and gate duty
+                    count; power by class, gate duty and SRAM access count
    ``tools/``       Everything that names the implementation tools
-   ``signoff/``     Sign-off configurations and locked limits
+   ``signoff/``     Sign-off configurations, locked limits, SRAM power
+                    additions (``power/``), release rule deck and open items
    ``doc/``         Specification, interface, review, integration notes and
                     this datasheet
    ``runs/``        Run table, run records, sign-off figures and the pictures
    ================ =============================================================
 
-10 Open items
+11 Open items
 =============
 
 Three items of the sign-off are open, the power goals of B0, the compact
-and C0 (section 10.12), each with its row in ``signoff/pending``. The
+and C0 (section 11.12), each with its row in ``signoff/pending``. The
 other items below are known limits of the released levels.
 
-10.1 Revision C0: TopMetal1 hold and screen
+11.1 Revision C0: TopMetal1 hold and screen
 -------------------------------------------
 
 Sign-off's frozen layer hold of TopMetal1 cannot serve C0: it counts the
@@ -652,7 +737,7 @@ a core reset while the head is invalid, where the released queue keeps
 its last word; nothing reads the head while it is invalid, and the ports
 are as A1's (the queue bench counts this and does not fail on it).
 
-10.2 Spare pin access
+11.2 Spare pin access
 ---------------------
 
 Two of the first eight spares that A1 chose had output pins that the
@@ -665,21 +750,21 @@ every pin open by a geometric count (``scripts/spare_access.py``, 884 of
 1,106 in F9). Two free sites between spare cells (run B10) routed clean
 but left 860, and were not kept (``runs/power.rst``, section 8).
 
-10.3 Antenna fallback of the metal-only stage
+11.3 Antenna fallback of the metal-only stage
 ---------------------------------------------
 
 The stage's fallback of joining a spare diode to cure an antenna fault
 has not been seen to cure a forced fault. No antenna fault came up in
 any dry run, where metal bridges sufficed (R-3).
 
-10.4 Extra DRC rules in release runs
+11.4 Extra DRC rules in release runs
 ------------------------------------
 
 At a release of over 10,000 cells the sign-off command leaves out the
 kit's extra DRC rules, so the release run ran the main rules alone.
 Runs S8, E4, F9 and M2 ran the extra rules as well, with no marker.
 
-10.5 Corner timing of the 120 MHz flow
+11.5 Corner timing of the 120 MHz flow
 --------------------------------------
 
 The 120 MHz grade's flow is that of 1.0, whose repair times the slow
@@ -687,14 +772,14 @@ corner at nominal capacitance. Only the 140 MHz flow times each corner
 at sign-off's (``runs/signoff_4.rst``). The 120 MHz flow stays as
 released (DR-22).
 
-10.6 Lag loop and read enables
+11.6 Lag loop and read enables
 ------------------------------
 
 The worst setup paths of every level are in the lag loop, which cannot
 be pipelined. The macros' read enables still come from the pointer
 compare (review finding G-1).
 
-10.7 Mutants at the release bars
+11.7 Mutants at the release bars
 --------------------------------
 
 A release run leaves extra benches out. Its mutant figure counts the
@@ -703,7 +788,7 @@ survives at every level (29 of 30, 96.7%, in R3, and 100% in control
 logic). The extra bench ``dcu_reset_release_tb`` catches it
 (``runs/reset_release.rst``), and M2's 100% includes it.
 
-10.8 Equivalence of the routed netlists
+11.8 Equivalence of the routed netlists
 ---------------------------------------
 
 The equivalence proof run in CI covers the placed, scan-stitched netlist
@@ -711,21 +796,21 @@ of the 120 MHz grade. The routed netlists are compared by the sign-off
 command's own equiv and rtl checks, which prove all but about 436 of
 20,544 compare points and pass the rest on random cycles.
 
-10.9 IR drop without the chip grid
+11.9 IR drop without the chip grid
 ----------------------------------
 
 The IR drop is that of the TopMetal1 straps fed along their length, as
 the chip's TopMetal2 grid will join them. The chip grid's own drop adds
 to it.
 
-10.10 Parked spare flops in test
+11.10 Parked spare flops in test
 --------------------------------
 
 B0's parked spare flops keep their shifted value in
 a test capture cycle, so test patterns must treat them as cells that do
 not capture.
 
-10.11 Hold margin of the compact
+11.11 Hold margin of the compact
 --------------------------------
 
 The compact's worst hold path, +0.028 ns in K2, runs from the port
@@ -734,7 +819,7 @@ counts from the mean ``hclk`` register arrival, and that register is
 clocked later. Every register to register hold path keeps +0.148 ns or
 more. The margin was left as it is, since the limit is met.
 
-10.12 Power goals counted from SRAM accesses
+11.12 Power goals counted from SRAM accesses
 --------------------------------------------
 
 The sign-off power check weights each SRAM's access energy by state
@@ -751,24 +836,60 @@ not changed, and they are not signed off for power. Revision C1 is the
 drop-in for the compact's slot that removes the accesses which carry no
 new data.
 
-.. table:: Power goals missed, whole workload run (mW)
+The SRAM class of every level from the check's own figures and from the
+count, and its corrected power, are given below (mW, typical corner,
+whole bench workload). C1 came after the correction and meets its goal.
 
-   ================== ===== ========================= ======================= ====
-   Level              Goal  Check's own SRAM figures  SRAMs counted           Run
-   ================== ===== ========================= ======================= ====
-   ``dcu_fast_b0``    20.0  17.17                     20.51                   P3
-   ``dcu_compact``    18.0  17.38                     20.72                   P1
-   ``dcu_compact_c0`` 18.0  17.66                     19.90                   P2
-   ================== ===== ========================= ======================= ====
+.. table:: SRAM class and power of every level, whole workload run (mW)
+
+   ================== ===== ========== ========== ========== =========== ====
+   Level              Goal  SRAM,      SRAM,      Power,     Power,      Run
+                            check      count      check      corrected
+   ================== ===== ========== ========== ========== =========== ====
+   ``dcu``            ..    1.83       4.83       17.89      20.87       P4
+   ``dcu_eco``        ..    1.83       4.83       18.34      21.33       P5
+   ``dcu_fast``       ..    2.04       5.40       23.47      26.81       P6
+   ``dcu_fast_a1``    ..    2.04       5.40       23.49      26.83       P7
+   ``dcu_fast_b0``    20.0  2.04       5.40       17.17      20.51       P3
+   ``dcu_compact``    18.0  2.04       5.40       17.38      20.72       P1
+   ``dcu_compact_c0`` 18.0  2.58       4.84       17.66      19.90       P2
+   ``dcu_compact_c1`` 18.0  0.83       1.79       15.80      16.80       K5
+   ================== ===== ========== ========== ========== =========== ====
 
 Counted one way for every level, B0 draws 23.5% less than the 140 MHz
 base (the goal asked for 15%), and the compact 1.0% more than B0 (the
 goal asked for 5% less).
 
-11 Notes
+11.13 Revision C1: workload, placement and hold stage
+-----------------------------------------------------
+
+C1's power rests on the workload. Every output word takes the bypass
+only while the output is ready when the word arrives, and the reuse
+saves the residual reads only where consecutive shots fall in one cell of
+the grid (88.7% of the bench workload's shots). A field of far-apart
+shots or a stalled output gives back those accesses, up to C0's figure,
+as section 9 estimates. A bypassed push or read still opens its macro's
+clock gate for an edge with A_MEN low, since the gates are enabled a
+cycle ahead, and the pushed word still drives the output macro's data
+pins. These draw about 0.05 mW on the whole run and 0.16 mW over the
+window, which the check counts as the macro's own figure.
+
+The placer mirrored C1's units against C0's placement (the lag sections
+west and the distortion unit east), with less wire. The jump length class
+lost 0.49 ns at global route against C0's and kept its margin once
+routed. Low-duty clock gates are copied at 600 um for C1 to keep the
+insertion delay within 2.7 ns, and a hold stage on the routed layout
+repairs the input port paths that the flow's two-corner repair misses at
+the fast corner (``runs/c1.rst``). Inside the residual unit,
+``bank_rdata`` reads 0 in the cycle after a reused shot where A1's shows
+the capture words. The top samples it only with ``bank_done``, so no
+block output changes, and the residual bench compares it in those cycles
+only.
+
+12 Notes
 ========
 
-11.1 Spare share
+12.1 Spare share
 ----------------
 
 The spares of the 140 MHz base are 1.73% of the instances, not the
@@ -778,7 +899,7 @@ within 150 um. The cells in the channels between the macros lie up to
 in 53 clusters, and its cells in the channels lie up to 413.5 um from a
 cluster.
 
-11.2 Spare region gates in timing
+12.2 Spare region gates in timing
 ---------------------------------
 
 The timer ignores a clock gate's test enable, so B0's spare region gates
@@ -788,7 +909,7 @@ gate (STA-1521) that the tie's 0 differs from the case. Without it the
 first whole sign-off of B7 found 58 unconstrained scan inputs after
 parked flops (``runs/power.rst``, section 6).
 
-11.3 Clock tree and power screen of B0
+12.3 Clock tree and power screen of B0
 --------------------------------------
 
 B0's gated tree was left to the tree builder (1,697 cells, 1.61 mW at
@@ -798,7 +919,7 @@ screen at the clock tree stage reads the clock nets' switching power low
 (0.6 to 2.0 mW below sign-off), so every B0 trial that passed it was
 routed and signed off for timing and power.
 
-11.4 Gate duties
+12.4 Gate duties
 ----------------
 
 The gate duties that decide which gates B0 and the compact copy were
@@ -809,7 +930,7 @@ duties are equal to six digits. ``flow/gate_duty.tsv`` says so, and
 sign-off, fails if they ever differ (it failed, as it must, on a copy
 with 190 duties changed).
 
-11.5 Placement of the compact
+12.5 Placement of the compact
 -----------------------------
 
 The compact's placement was judged at global route with 2 gcell edges
@@ -822,14 +943,14 @@ C4 of the compact ran with a fault in the macro placement script (its
 variables overwrote the stock step's halo figures). They are recorded as
 run, and the fault was fixed before C5.
 
-11.6 Floorplan check of B0
+12.6 Floorplan check of B0
 --------------------------
 
 B0's floorplan check follows a bank's own flop to its pin through up to
 three repeaters, since B0's placement put two after one write data flop
 of bank 1. The released levels pass it as before.
 
-11.7 Scope of the checks
+12.7 Scope of the checks
 ------------------------
 
 The block is flat, so flat timing across a hierarchy does not apply. The

@@ -98,6 +98,7 @@ while a field is written. The IR drop is the block's own, with each power.
    ``dcu_fast_b0``      140 MHz 20.51      0.064   48.08      0.074   P3, W3
    ``dcu_compact``      140 MHz 20.72      0.091   48.50      0.107   P1, W1
    ``dcu_compact_c0``   140 MHz 19.90      0.051   47.33      0.071   P2, W2
+   ``dcu_compact_c1``   140 MHz 16.80      0.052   36.52      0.084   K5, W8
    ==================== ======= ========== ======= ========== ======= ========
 
 3 Clocks and resets
@@ -384,3 +385,45 @@ Power. C0 draws 19.90 mW on the bench workload at the typical corner
 (run P2), against 20.72 mW for the compact, 4.84 mW of it in the SRAM
 macros counted from their accesses (compact: 5.40 mW). The static IR drop with ideal supplies on the
 TopMetal1 straps is 0.05%.
+
+11 Revision C1 of the compact
+=============================
+
+Revision C1 (level ``dcu_compact_c1``) is a drop-in for the compact
+derivative, as C0 is. Its outline, pins, pin shapes, pin order and
+TopMetal1 straps are the compact's. Sign-off holds the outline and pins
+against the routed compact layout, and the own strap check holds the 63
+TopMetal1 straps (ends within 0.41 um). The function, ports and
+constraints by mode are those of revision A1, cycle for cycle. Its seven
+SRAM macros are C0's (section 10), and every mask below TopMetal1
+differs from C0's and the compact's. Its views are in
+``build/views_c1/``.
+
+Clocks. The clock tree is built anew, so the chip must take C1's clock
+arrivals from the table below (``make insertion`` on C1's layout with
+the parasitics of its sign-off run).
+
+.. table:: Clock insertion delay of revision C1 (ns)
+
+   ========== ======= ======== ======= ======= ==================
+   Clock      Corner  Minimum  Mean    Maximum Register mean
+   ========== ======= ======== ======= ======= ==================
+   core_clk   slow    0.522    2.016   2.538   2.046
+   core_clk   fast    0.226    0.869   1.097   0.882
+   hclk       slow    0.208    0.794   0.986   0.811
+   hclk       fast    0.085    0.332   0.414   0.339
+   ========== ======= ======== ======= ======= ==================
+
+The figures include the parked spare flops, timed as if their regions
+were open. C1 has 8 spare flop regions (64 flops from 48 clusters). They are parked
+and opened as in B0 (section 8).
+
+Power. C1 removes SRAM accesses that carry no new data: every word of
+the output queue passes by the bypass register while the output is
+ready, and a shot in the cell and map of the shot before reads no
+residual bank. Its power depends on the workload more than the other
+levels' do. A field whose consecutive shots fall in different cells of
+the residual grid gains nothing from the reuse, and a stalled output
+sends words through the output macro again. The whole-run and sustained
+figures are in section 2, and the datasheet gives an estimate for a
+workload without reuse.

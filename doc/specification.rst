@@ -492,7 +492,7 @@ limit of the 140 MHz grade. Its one further goal is power: at most
 below the 23.5 mW of the 140 MHz base. Both figures take the sign-off
 check's own SRAM power, which loses almost every access of the gated
 queue macros. Counted from the accesses the base draws 26.8 mW and B0
-20.5 mW, which misses the goal (Datasheet, section 10.12).
+20.5 mW, which misses the goal (Datasheet, section 11.12).
 
 10.2 Where the power goes
 -------------------------
@@ -565,7 +565,7 @@ spare flop regions are used at every stage. It changes no RTL and no
 bench, and it is held to every limit and own check of the 140 MHz grade
 except the slot, and to a power goal of at most 18.0 mW on the bench
 workload, which it misses at 20.7 mW with the SRAMs counted from their
-accesses (Datasheet, section 10.12).
+accesses (Datasheet, section 11.12).
 
 The 54% starting utilization of section 5 belongs to the released design
 and its slot, which stay as signed off. The compact's outline is the
@@ -1016,3 +1016,69 @@ corner. The compare therefore acts in the issue cycle, and the fallback
 of the plan (a registered cell, with A_MEN gated behind the enable
 register) is not needed. The screen of section 13.6 reads the class
 ``bank enables`` for it.
+
+13.5 Verification
+-----------------
+
+The locked A1 bench, with the reset release bench, runs on C1's RTL and
+on every C1 netlist with A1's rate and latency (4.0 cycles per shot, 24
+cycles from an empty block). The queue bench of section 12.3 runs C1's
+queue in both configurations beside the released queue with ``+bypass``,
+which adds the bypass's own checks at the macro pins and directed cases
+for every order of push, read, held write and reset, and a head held two
+or more cycles after a bypass with a push meanwhile (DR-40). The residual
+bench (``tb/dcu_residual_tb.sv``) runs C1's residual unit beside the
+released one and compares every port at every edge, ``bank_rdata`` where
+``bank_done`` is high, over runs of shots in one cell across a map
+switch, host reads and writes of either map around and between shots of
+one cell, resets, far jumps, cell edges and the last cell of each axis.
+It requires C1 to read no bank exactly when the key matches. Sign-off
+plants the bypass freed at the capture edge and a clear on host writes
+only, and requires the queue bench and the residual bench to fail on
+them.
+
+Neither change shows at a port, so a probe bound into the locked bench's
+workload run (``tb/dcu_access_probe.sv``) fails where the output macro is
+enabled or residual bank 0 is read for more than half of the shots. It
+runs as an extra bench, and catches a bypass that is never taken and a
+reuse that never matches, which the port benches cannot see.
+
+13.6 Layout
+-----------
+
+C1 is laid out on C0's floorplan with C0's settings (section 12.4), and
+judged at global route against C0's placement by the path classes of
+section 11.4 and the bank enables. The placer mirrored the units against
+C0's placement, with the lag sections west and the distortion unit east
+and 2.5% less wire. Every class but the jump length stayed within
+0.01 ns of C0's, and the jump length lost 0.49 ns at global route but
+kept its margin once routed. With the lag sections spread over about
+1,400 um, a copy of a low-duty clock gate serving loads up to 1,000 um
+apart took the core clock's insertion delay to 2.748 ns, so C1 copies
+such gates at a span of 600 um. The flow then leaves one input port path
+short of hold at sign-off's fast corner, because it repairs hold with both
+corners loaded, where the port budgets' reference arrival takes the slow
+corner's latency. A hold stage on the routed layout
+(``eco/hold_eco.tcl``) loads the fast corner alone, repairs hold to
+0.03 ns and routes only the buffers that it adds. The trials are
+recorded in ``runs/c1.rst``.
+
+13.7 Power
+----------
+
+On the bench workload at the typical corner, with the SRAMs counted from
+their accesses, C1 draws 16.80 mW against C0's 19.90 mW (runs K5 and
+P2). Every one of the 3,000 output words takes the bypass, so the output
+macro is never enabled, and 88.7% of the shots reuse their nodes, so each
+residual bank counts 0.130 mW against 0.481 mW in C0. The input queue is
+filled by back-to-back input and gains nothing. Over the sustained-rate
+window C1 draws 36.5 mW against C0's 47.3 mW (W8, W2).
+
+A workload whose consecutive shots never share a cell reads all four
+banks for every shot, as C0 does. Estimated from the access counts alone,
+that adds 1.41 mW to the whole run (each bank's count rising from 0.130
+to 0.481 mW), about 18.2 mW, and 4.43 mW to the sustained figure, about
+41.0 mW. These are estimates from access counts, not measured runs, and
+such a field would not meet the goal of 18.0 mW on the bench's set-up and
+stream. A stalled output sends its words through the output macro again,
+up to its 1.66 mW in C0.

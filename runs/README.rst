@@ -79,6 +79,10 @@ The runs that decided something are listed below, each with its record.
    D2  global route, C0   -0.954     n/a      n/a       2        n/a n/a     n/a        c0.rst
    D3  GDS, C0 trial      +0.44      0.00     n/a       1        0   0       n/a        c0.rst
    D4  GDS, C0            +0.55      0.00     n/a       3        0   0       1,660,637  c0.rst
+   G1  GDS, C1 trial      +0.42      0.00     n/a       6        0   0       n/a        c1.rst
+   G2  placement, C1      n/a        n/a      n/a       n/a      n/a n/a     n/a        c1.rst
+   G3  GDS, C1 trial      +0.37      0.00     n/a       6        0   0       n/a        c1.rst
+   G3h hold stage, C1     +0.37      0.00     n/a       n/a      0   0       n/a        c1.rst
    === ================== ========== ======== ========= ======== === ======= ========== ================
 
 Runs C1 to C10 are the floorplan trials of the compact derivative in the
@@ -266,6 +270,8 @@ command's own extraction.
    R6     dcu_fast_b0    0d9b552      +0.345     +0.080    PASS    0    154.8   this file
    R6     dcu_compact    0d9b552      +0.562     +0.028    PASS    0    154.8   this file
    R6     dcu_compact_c0 0d9b552      +0.413     +0.109    PASS    0    154.8   this file
+   K4     dcu_compact_c1 run G1       +0.183     +0.019    PASS    0    59      c1.rst
+   K5     dcu_compact_c1 run G3h      +0.212     +0.112    FAIL    0    50      c1.rst
    ====== ============== ============ ========== ========= ======= ==== ======= ================
 
 R5 is the release run of 1.4: one ``make signoff SIGNOFF_FLAGS=--release
@@ -280,6 +286,11 @@ on a clean checkout of 0d9b552, exit 0 after 9,286 s, with the layouts
 three at a time at four threads and the seven levels three at a time at
 five jobs each (a CI run shared the machine for 27 minutes). Every record
 passed, and the fourteen layout sums equal those of ``handoff.rst``.
+
+K4 and K5 are the whole sign-off runs of C1's layouts G1 and G3h, both
+with ``--record``; K5 wrote C1's rows of ``signoff.csv``. K4 passed
+every check, but C1's own insertion check failed on G1 (``c1.rst``).
+W8 is C1's run over the sustained-rate window, as below.
 
 P1 to P7 are runs of the power and IR checks alone (``--only power,ir
 --record``) on the seven layouts of release 1.5, with the SRAM power

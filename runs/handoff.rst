@@ -1,5 +1,5 @@
 .. ======================================================================
-.. handoff.rst    Hand-off views of the seven layouts
+.. handoff.rst    Hand-off views of the eight layouts
 .. ======================================================================
 
 ==============
@@ -11,8 +11,9 @@ Hand-off views
 those of the 140 MHz base into ``build/views_fast``, those of revision
 A1 into ``build/views_a1``, those of revision B0 into
 ``build/views_b0``, those of the compact derivative into
-``build/views_compact`` and those of revision C0 into ``build/views_c0``
-(Integration Notes, section 1), then reads each mode's SDC back. The compact's views read the spare regions' constraints
+``build/views_compact``, those of revision C0 into ``build/views_c0``
+and those of revision C1 into ``build/views_c1`` (Integration Notes,
+section 1), then reads each mode's SDC back. The compact's views read the spare regions' constraints
 ahead of each mode's, as B0's do.
 
 1 Constraints standing alone
@@ -90,6 +91,8 @@ session of its own with that corner's libraries alone.
    Compact    shift  +26.568        +0.035         +26.518        +0.028
    C0         func   +0.383         +0.103         +0.413         +0.109
    C0         shift  +26.905        +0.103         +26.905        +0.109
+   C1         func   +0.125         +0.129         +0.212         +0.112
+   C1         shift  +27.274        +0.129         +27.255        +0.112
    ========== ====== ============== ============== ============== ==============
 
 The views' extraction is the flow's, and sign-off's is its own, with via
@@ -101,7 +104,9 @@ and the read-back, which fails on any netlist or parasitics warning, gave
 none at any of the six levels. The compact's figures are those of ``make
 compact-views-check`` on C10's layout, which R5 rebuilt with the same
 sums. C0's are those of ``make c0-views-check`` on D4's layout, on which
-K3 was made (99 antenna diodes, no warning).
+K3 was made (99 antenna diodes, no warning). C1's are those of ``make
+c1-views-check`` on G3h's layout, on which K5 was made (116 antenna
+diodes, no warning), and its setup is 0.09 ns below sign-off's.
 On the netlists of release 1.0, which left the diodes out, it failed with
 154 warnings at the slow corner of the frozen views. The 140 MHz rows of
 release 1.1 (F5, without spares) were +0.612 and +0.054 ns in the
@@ -117,8 +122,9 @@ M2's; the sums of F9's and D7's own files were not written down before
 their build folder was lost. The B0 sums are those of R4, whose DEF sum
 equals that of B7's. The compact's are those of C10, on which K2 was
 made, and R5 rebuilt them unchanged, as it did the other ten. C0's are
-those of D4, on which K3 was made.
-``make signoff`` prints the same fourteen sums at its end (``make sums``, by ``scripts/layout_sums.py``), so that a rebuild can
+those of D4, on which K3 was made. C1's are those of G3h, on which K5
+was made, and a rebuild from the committed files gave them again.
+``make signoff`` prints the same sixteen sums at its end (``make sums``, by ``scripts/layout_sums.py``), so that a rebuild can
 be compared with them. A GDS stream holds its time of writing in its
 library and cell headers, so a rebuilt GDS differs in those bytes alone,
 and the GDS sums are taken with those dates zeroed. The script fails on a
@@ -141,6 +147,8 @@ first 100,000 bytes of a frozen GDS).
    9db6d5d574c8944f0983aa50d5dbe1caf8c4095ca2f4e3ad23d9e78c7963220c  compact 6_final.gds (dates left out)
    7b46bc7b5ef1484ce0622103f3c3ce6818334061287fd6232cc2fb465559450c  C0 6_final.def
    2e0d99508f1a706da4867562f172ebcd54158c951ffd6b83e2577144606d2779  C0 6_final.gds (dates left out)
+   d84dbc57c757097e35c5faf6a8a45cc7b279024ea964d05e0027094304bf72d4  C1 6_final.def
+   b4124d0d45b37369789cb0cfcf2faefaf3bc9eba967574d59ac360c5fe846047  C1 6_final.gds (dates left out)
 
 The sums of release 1.0's layouts were 892594b6 (frozen DEF), ca4ccbe3
 (frozen GDS), e96946f0 (ECO DEF) and a1ea5938 (ECO GDS), and those of

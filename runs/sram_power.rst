@@ -92,6 +92,7 @@ workload).
    ``dcu_fast_b0``    140 MHz 2.044    5.402    17.174     20.514     20.0  0.064%  P3
    ``dcu_compact``    140 MHz 2.043    5.402    17.378     20.718     18.0  0.091%  P1
    ``dcu_compact_c0`` 140 MHz 2.581    4.844    17.659     19.902     18.0  0.051%  P2
+   ``dcu_compact_c1`` 140 MHz 0.828    1.793    ..         16.801     18.0  0.052%  K5
    ================== ======= ======== ======== ========== ========== ===== ======= ====
 
 The additions are 0.8349 mW for each two-port queue macro at 140 MHz
@@ -100,7 +101,10 @@ The additions are 0.8349 mW for each two-port queue macro at 140 MHz
 within 1% of their count (0.4764 against 0.4811 mW at 140 MHz), so they
 add nothing. B0, the compact and C0 miss their power goals counted this
 way, and stand in ``signoff/pending`` with these figures. Their layouts
-are unchanged. Counted the same way for every level, B0 is 23.5% below
+are unchanged. C1, which came after the correction, meets the compact's
+goal counted this way (``c1.rst``): its output macro is never enabled,
+so its own figure stands, and its residual banks count 0.130 mW each,
+which adds 0.004 mW to each. Counted the same way for every level, B0 is 23.5% below
 the 140 MHz base and the compact 1.0% above B0.
 
 C0's SRAM class is 0.558 mW below the compact's, not 0.54 mW above it as
@@ -148,11 +152,12 @@ ratio to the whole run's corrected power.
    ``dcu_fast_b0``    140 MHz 7.555    15.582   48.077    2.34   0.074   W3
    ``dcu_compact``    140 MHz 7.553    15.582   48.501    2.34   0.107   W1
    ``dcu_compact_c0`` 140 MHz 10.297   13.960   47.328    2.38   0.071   W2
+   ``dcu_compact_c1`` 140 MHz 2.655    4.346    36.518    2.17   0.084   W8
    ================== ======= ======== ======== ========= ====== ======= ===
 
 The window's additions are 2.0103 to 2.0109 mW for each two-port
 macro at 140 MHz (1.7235 to 1.7237 mW at 120 MHz), and 0.9086 mW for each
-of C0's input banks and 1.8607 mW for its output macro. The residual
-banks again add nothing. The block draws 2.1 to 2.4 times its whole-run
+of C0's input banks and 1.8607 mW for its output macro, and C1's input
+banks take the same 0.9086 mW. The residual banks again add nothing. The block draws 2.1 to 2.4 times its whole-run
 power while the stream runs, and its IR drop stays below 0.11% with
 ideal supplies on the straps.
