@@ -531,8 +531,8 @@ judges it unchanged (Design Specification, section 13). It is held to
 the compact's limits (``signoff/dcu_compact_c1.toml``, which includes
 ``signoff/dcu_compact.limits.toml`` unchanged). Its layout is trial G3
 with the hold stage on it (``runs/c1.rst``), shown below, and its figures
-come from the sign-off run K5 of that layout, the own checks on it and
-its window run W8.
+come from the sign-off runs K5 and K6 of that layout (K6: SIGNOFF PASS,
+31 checks), the own checks on it and its window run W8.
 
 .. image:: ../runs/layout_c1.png
    :width: 360

@@ -272,6 +272,7 @@ command's own extraction.
    R6     dcu_compact_c0 0d9b552      +0.413     +0.109    PASS    0    154.8   this file
    K4     dcu_compact_c1 run G1       +0.183     +0.019    PASS    0    59      c1.rst
    K5     dcu_compact_c1 run G3h      +0.212     +0.112    FAIL    0    50      c1.rst
+   K6     dcu_compact_c1 run G3h      +0.212     +0.112    PASS    0    51      c1.rst
    ====== ============== ============ ========== ========= ======= ==== ======= ================
 
 R5 is the release run of 1.4: one ``make signoff SIGNOFF_FLAGS=--release
@@ -287,9 +288,11 @@ three at a time at four threads and the seven levels three at a time at
 five jobs each (a CI run shared the machine for 27 minutes). Every record
 passed, and the fourteen layout sums equal those of ``handoff.rst``.
 
-K4 and K5 are the whole sign-off runs of C1's layouts G1 and G3h, both
-with ``--record``; K5 wrote C1's rows of ``signoff.csv``. K4 passed
-every check, but C1's own insertion check failed on G1 (``c1.rst``).
+K4, K5 and K6 are the whole sign-off runs of C1's layouts G1 and G3h, all
+with ``--record``; K6 wrote C1's rows of ``signoff.csv``. K4 passed
+every check, but C1's own insertion check failed on G1. K5 failed its
+mutant check on the access probe's bench build, and K6, after the probe
+was bound by master, passed (``c1.rst``).
 W8 is C1's run over the sustained-rate window, as below.
 
 P1 to P7 are runs of the power and IR checks alone (``--only power,ir

@@ -44,6 +44,21 @@ dcu_compact_c0,setup_slack_ns,0.413026
 dcu_compact_c0,synth_cells,49517
 dcu_compact_c0,timed_endpoints,35357
 dcu_compact_c0,wire_length_um,3.61273e+06
+dcu_compact_c1,bench_cycles_per_shot,4
+dcu_compact_c1,bench_empty_latency_cycles,24
+dcu_compact_c1,cell_area_um2,1.00424e+06
+dcu_compact_c1,core_area_um2,2.52105e+06
+dcu_compact_c1,die_area_um2,2.6108e+06
+dcu_compact_c1,excepted_endpoints,8156
+dcu_compact_c1,exceptions,17
+dcu_compact_c1,hold_slack_ns,0.111545
+dcu_compact_c1,max_delays_ns,63.81
+dcu_compact_c1,period_ns,7.143
+dcu_compact_c1,power_mw,16.8006
+dcu_compact_c1,setup_slack_ns,0.212012
+dcu_compact_c1,synth_cells,49726
+dcu_compact_c1,timed_endpoints,35905
+dcu_compact_c1,wire_length_um,3.45393e+06
 dcu_eco,bench_cycles_per_shot,4
 dcu_eco,bench_empty_latency_cycles,24
 dcu_eco,cell_area_um2,959057
