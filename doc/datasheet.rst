@@ -624,6 +624,10 @@ are given below.
    ============ ================ =========================================
    Checkout     Time (s)         Conditions
    ============ ================ =========================================
+   7dc00dd      1,227 (20.5 min) the machine to itself, five steps at a
+                                 time with C1's RTL run first
+   58a9249      1,341 (22.4 min) the machine to itself, four steps at a
+                                 time
    7a4f853      1,019 (17.0 min) the machine to itself
    0d9b552      1,609 (26.8 min) beside release run R6, at the lowest
                                  priority (``nice -n 19``)
