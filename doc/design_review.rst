@@ -173,8 +173,8 @@ requirements.
        next enters the loop, so no underrun is flagged while the DAC idles.
      - Serious
      - An underrun is any entry more than four cycles after the previous one
-       with fewer than three shots waiting. The DAC takes at least four
-       cycles per shot.
+       with fewer than three shots waiting. The rule assumes that the DAC
+       needs at least four core cycles to run each shot.
      - Model tests, bench run ``test=pause`` (entries 3 to 6 edges apart,
        0 to 5 shots waiting)
 

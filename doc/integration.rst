@@ -141,8 +141,9 @@ macros' input hold.
 
 ``core_rst_n`` may be asserted and released at any time and is
 synchronized inside. ``hresetn`` must be released synchronously to
-``hclk``, as AHB requires. The minimum reset lengths and the clocks that
-must run during them are given in the Interface Specification, section 5.
+``hclk``, as AHB requires. The minimum reset lengths, the clocks that
+must run during them and when either clock may stop are given in the
+Interface Specification, section 5.
 
 4 Bring-up
 ==========

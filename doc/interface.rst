@@ -98,34 +98,40 @@ they were accepted, and every accepted shot leaves exactly once.
 ----------------------
 
 A transfer takes place at a rising edge of ``core_clk`` at which valid and
-ready are both high. ``shot_in_ready`` is low while the core is in reset,
-while ``CTRL.RUN`` is 0 (it follows RUN one edge late) and while the input
-queue is full. With ``shot_out_ready`` held low, the block holds exactly
-1,024 shots, 512 on each side. Offered at one shot every four cycles or
-slower, ``shot_in_ready`` first falls after the 1,024th shot. Offered back
-to back, it first falls after 682 shots, because the input queue fills
-faster than it issues, and then rises and falls until 1,024 are held. No
-shot is lost or repeated.
-``shot_out_valid`` stays high until its word is taken, and the word does not
-change while it waits.
+ready are both high. ``shot_out_valid`` stays high until its word is taken,
+and the word does not change while it waits. No shot is lost or repeated.
 
 A shot is called a field start when FIRST is 1 or when it is the first
 shot accepted after ``CTRL.RUN`` changed from 0 to 1.
 
 Number the rising edges of ``core_clk``. Let ``A(n)`` be the edge at which
-shot ``n`` is accepted. The shot enters the lag loop at edge
+shot ``n`` is accepted and ``T(n)`` the edge at which it is taken at
+``shot_out``. The shot enters the lag loop at edge
 
     ``E(n) = max(A(n) + 15, E(n-1) + 4)``
 
 and it also waits until fewer than 512 earlier shots remain untaken at
-``shot_out`` by edge ``E(n) - 12``. The output side holds the shots that have entered the loop
-and have not been taken at ``shot_out``. When the output side is empty, the
-shot is offered at ``shot_out_valid`` from edge ``E(n) + 9`` on, so a shot
-into an empty block with ``shot_out_ready`` high is taken at edge
-``A(n) + 24``. The block therefore sustains one shot every four core cycles
-(30 Mshot/s at 120 MHz) with any number of lag sections. After a stall
-the output register can offer a shot every two cycles until the output
-queue has caught up.
+``shot_out`` by edge ``E(n) - 12``. It is issued from the input queue at
+edge ``E(n) - 11``. The input side holds the shots that have been accepted
+and not yet issued. The output side holds the shots that have entered the
+loop and have not been taken.
+
+``shot_in_ready`` is low while the core is in reset. Otherwise it is high
+after an edge when ``CTRL.RUN`` was 1 before that edge and fewer than 512
+shots are on the input side after it. Shot ``n`` is offered at
+``shot_out_valid`` from edge ``max(E(n) + 9, T(n-1) + 2)`` on, and from
+edge ``E(n) + 9`` for the first shot after a core reset. With the output
+side empty that is edge ``E(n) + 9``, so a shot into an empty block with
+``shot_out_ready`` high is taken at edge ``A(n) + 24``. The block
+therefore sustains one shot every four core cycles (30 Mshot/s at
+120 MHz) with any number of lag sections. After a stall a shot can be
+offered every two cycles until the output side has caught up.
+
+With ``shot_out_ready`` held low, the block holds exactly 1,024 shots, 512
+on each side. Offered at one shot every four cycles or slower,
+``shot_in_ready`` first falls after the 1,024th shot. Offered back to back,
+it first falls after 682 shots, because the input queue fills faster than
+it issues, and then rises and falls until 1,024 are held.
 
 3 Correction
 ============
@@ -254,8 +260,8 @@ enters the loop more than four edges after shot ``n-1``
 output side, that is, fewer than three earlier shots have not been taken
 at ``shot_out`` by edge ``E(n) - 1``. ``UNDERRUN`` counts these shots.
 
-The DAC must take at least four core cycles for every shot, as the rule
-assumes.
+The rule assumes that the DAC needs at least four core cycles to run each
+shot. ``shot_out_ready`` may be high in any cycle.
 
 4 Registers
 ===========
@@ -351,19 +357,26 @@ until the core's reset has ended on the fabric side (section 5.1). A
 transfer whose acknowledge reached the fabric side before the reset
 completes normally, and a read returns the data that was read.
 
-A fabric reset ends any AHB transfer and clears ``HOST`` and
-``ahb_hreadyout`` goes high. The core keeps running and keeps its
-registers. An access that had reached the core before the fabric reset may
-still be performed. After the reset, the first new access waits until the
-previous handshake with the core is complete. The minimum lengths cover a
-synchronizer on the far side, the longest core access and the handshake's
-return, so a transfer in the first cycle after either reset ends gets the
-response given in section 5.1.
+A fabric reset ends any AHB transfer and clears ``HOST.CORE_RESET_SEEN``,
+and ``ahb_hreadyout`` goes high. ``CORE_IN_RESET`` keeps following the
+core. The core keeps running and keeps its registers. An access that had
+reached the core before the fabric reset may still be performed. After the
+reset, the first new access waits until the previous handshake with the
+core is complete. The minimum lengths cover a synchronizer on the far side,
+the longest core access and the handshake's return, so a transfer in the
+first cycle after either reset ends gets the response given in section
+5.1.
 
 ``hresetn`` must be released synchronously to ``hclk`` because the AHB
 slave is reset directly by it: a transfer in the first cycle after the
-release is then seen and performed. ``hclk`` must run while ``hresetn`` is
-low, and ``core_clk`` while ``core_rst_n`` is low.
+release is then seen and performed.
+
+Both clocks must run while either reset is low, because a core reset is
+seen through the fabric side's synchronizer and a fabric reset must let
+the core finish its access and return the handshake. Outside the resets
+either clock may stop. The shot ports need only ``core_clk``, ``HOST``
+needs only ``hclk``, and a transfer to a core address made while
+``core_clk`` is stopped waits and completes once ``core_clk`` runs.
 
 A core reset shorter than the minimum also clears every core register, and
 a transfer answered with ERROR is not performed after it when the pulse is
@@ -379,17 +392,20 @@ outcome.
 The figures of this section count rising edges of one clock. Edge 1 is the
 first rising edge after the reset pin changes, and a transfer is placed at
 the edge that ends its address phase. A ``HOST`` read returns the flags as
-they stood just before that edge. A core register is any core address
-except GRID, whose accesses also wait for the residual banks. The figures
-hold when the pin changes more than a flip-flop's setup or recovery time
-before edge 1, which a release of ``hresetn`` on ``hclk`` meets by design. A
-change of ``core_rst_n`` closer to an ``hclk`` edge can be seen one edge
-later on the fabric side. A transfer to a core address at the fifth
+they stood just before that edge, with a ``HOST`` write that ends at that
+edge already applied. A core register is any core address except GRID,
+whose accesses also wait for the residual banks. The figures hold when the
+pin changes more than a flip-flop's setup or recovery time before edge 1,
+which a release of ``hresetn`` on ``hclk`` meets by design. A change of
+``core_rst_n`` closer to an ``hclk`` edge can be seen one edge later on
+the fabric side. A transfer to a core address at the fifth
 ``hclk`` edge after ``core_rst_n`` rises may then still get ERROR, and one
 at the sixth edge is always performed.
 
 The outcome at each edge is given below. Edges are those of ``hclk``
-except in the row that names ``core_clk``.
+except in the row that names ``core_clk``. Wait states are counted at 120
+and 60 MHz, and a crossing close to an edge can add one, as given below
+the table.
 
 .. table:: Edges after a reset
 
@@ -397,10 +413,12 @@ except in the row that names ``core_clk``.
    Change               Port or transfer                      Edge   Outcome
    ==================== ===================================== ====== ================================================
    ``core_rst_n`` falls ``shot_in_ready``, ``shot_out_valid`` none   Low at once
-   ``core_rst_n`` falls Core address                          1 on   ERROR
+   ``core_rst_n`` falls Core address                          1      ERROR after two wait states
+   ``core_rst_n`` falls Core address                          2      ERROR after one wait state
+   ``core_rst_n`` falls Core address                          3 on   ERROR with no wait state
    ``core_rst_n`` falls ``HOST`` read                         1, 2   Flags as before the fall
    ``core_rst_n`` falls ``HOST`` read                         3 on   ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` read 1
-   ``core_rst_n`` rises Core address                          1 to 4 ERROR
+   ``core_rst_n`` rises Core address                          1 to 4 ERROR with no wait state
    ``core_rst_n`` rises Core address                          5 on   Performed
    ``core_rst_n`` rises ``HOST`` read                         1 to 4 ``CORE_IN_RESET`` reads 1
    ``core_rst_n`` rises ``HOST`` read                         5 on   ``CORE_IN_RESET`` reads 0
@@ -422,12 +440,25 @@ A transfer to a core register raises its request to the core at the
 takes the request at the second ``core_clk`` edge after that, performs it
 and acknowledges at the fourth, and the fabric side sees the acknowledge
 at the second ``hclk`` edge after that. At 120 and 60 MHz the transfer
-therefore ends after five wait states at any phase of the two clocks. A
-crossing takes one edge more when the edge that launches it falls within
-a setup time of the capturing clock's edge. After ``hresetn`` rises the
-bridge is idle from ``hclk`` edge 2, so a transfer at edge 1 has one wait
-state more. These counts assume that no core access was in progress when
-the fabric reset fell.
+therefore ends after five wait states, or six where the fourth
+``core_clk`` edge falls at or just after the second ``hclk`` edge after
+the request. A crossing takes one edge more when the edge that launches it
+falls within a setup time of the capturing clock's edge. A GRID access is
+acknowledged at the seventh ``core_clk`` edge after the request, or at the
+eighth when a shot reaches the interpolator in the cycle of the access
+(section 6.1), so at 120 and 60 MHz with the bridge idle it ends after
+seven wait states. After ``hresetn`` rises the bridge is idle from
+``hclk`` edge 2, so a transfer at edge 1 has one wait state more.
+
+The bridge is idle again once the acknowledge has fallen on the fabric
+side. The fabric side lowers the request at the ``hclk`` edge before the
+transfer ends, and the core lowers the acknowledge at the third
+``core_clk`` edge after that. The acknowledge passes a two-flop
+synchronizer, so a waiting transfer raises its request at the third
+``hclk`` edge after the acknowledge falls. At 120 and 60 MHz a core
+register transfer placed at the edge that ends the previous core transfer
+therefore takes seven wait states, one placed at the next edge six, and
+later ones five.
 
 A write of CTRL that sets RUN raises ``shot_in_ready`` at the fifth
 ``core_clk`` edge after the ``hclk`` edge of its request, and a shot can be
@@ -436,13 +467,15 @@ write that can set it again is placed at ``hclk`` edge 5 after
 ``core_rst_n`` rises and makes its request at edge 6. With ``hclk`` running
 at 60 MHz and ``core_clk`` at 120 MHz, ``shot_in_ready`` is then first high
 after ``core_clk`` edge 15 + n, where n (0, 1 or 2) is the number of rising
-edges of ``core_clk`` between the release and ``hclk`` edge 1. Each later
-``hclk`` edge of the write adds two ``core_clk`` edges.
+edges of ``core_clk`` between the release and ``hclk`` edge 1. It is one
+edge more at a phase where eleven ``core_clk`` edges, not ten, fall
+between ``hclk`` edges 1 and 6. Each later ``hclk`` edge of the write adds
+two ``core_clk`` edges.
 
 When both resets are released, the figures of each apply. A ``HOST`` read
 at ``hclk`` edge 1 after ``hresetn`` rises returns ``CORE_IN_RESET`` as
-given for ``core_rst_n``. ``CORE_RESET_SEEN`` reads 1 after the fabric
-reset when that edge 1 is at or before edge 4 after ``core_rst_n`` rises,
+given for ``core_rst_n``. ``CORE_RESET_SEEN`` reads 1 from that edge 1
+on when that edge 1 is at or before edge 4 after ``core_rst_n`` rises,
 and 0 when it comes later.
 
 6 Requests that meet
@@ -471,10 +504,12 @@ or after it, switches the map.
 ---------------------------
 
 A coefficient, settle, gain, decay or ``CTRL.SHIFT`` write takes effect at
-one core cycle.
-A shot in the pipeline at that time may use the old or the new value of
-each entry, and the order is free. To change tables without mixing, the
-host clears RUN, waits for ``STATUS.IDLE`` and then writes.
+the ``core_clk`` edge of its acknowledge (section 5.1). A shot issued from
+the input queue at or after that edge uses the new value. A shot issued
+before it may use the old or the new value of each entry, and the order is
+free. Shot ``n`` is issued at edge ``E(n) - 11`` (section 2.3). To change
+tables without mixing, the host clears RUN, waits for ``STATUS.IDLE`` and
+then writes.
 
 6.4 AHB transfers and resets
 ----------------------------
