@@ -624,6 +624,8 @@ are given below.
    ============ ================ =========================================
    Checkout     Time (s)         Conditions
    ============ ================ =========================================
+   f3d10b9      795 (13.3 min)   the machine to itself, 15 cores, five
+                                 steps at a time with C1's RTL run first
    7dc00dd      1,227 (20.5 min) the machine to itself, five steps at a
                                  time with C1's RTL run first
    58a9249      1,341 (22.4 min) the machine to itself, four steps at a
