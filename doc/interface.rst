@@ -413,8 +413,10 @@ the table.
    Change               Port or transfer                      Edge   Outcome
    ==================== ===================================== ====== ================================================
    ``core_rst_n`` falls ``shot_in_ready``, ``shot_out_valid`` none   Low at once
-   ``core_rst_n`` falls Core address                          1      ERROR after two wait states
-   ``core_rst_n`` falls Core address                          2      ERROR after one wait state
+   ``core_rst_n`` falls Core address                          1      ERROR after two wait states, or with no wait
+                                                                     state at edge 1 to 4 after an earlier rise
+   ``core_rst_n`` falls Core address                          2      ERROR after one wait state, or with no wait
+                                                                     state at edge 1 to 4 after an earlier rise
    ``core_rst_n`` falls Core address                          3 on   ERROR with no wait state
    ``core_rst_n`` falls ``HOST`` read                         1, 2   Flags as before the fall
    ``core_rst_n`` falls ``HOST`` read                         3 on   ``CORE_IN_RESET`` and ``CORE_RESET_SEEN`` read 1
